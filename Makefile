@@ -66,11 +66,12 @@ $(1)-floorplan: $(BUILD)/$(1)/2_floorplan.odb
 $(1)-global-place: $(BUILD)/$(1)/3_3_place_gp.odb
 $(1)-place: $(BUILD)/$(1)/3_place.odb
 
-# ORFS synthesizes again whenever the constraints change, so they are inputs of
-# this rule, and the scan swap follows every synthesis. The later stages run
-# ORFS's do- targets, which never go back to synthesis and undo the swap.
-$(BUILD)/$(1)/1_synth.v: $(wildcard rtl/lib/*.sv rtl/$(2)/*.sv constraints/*.sdc) flow/$(1)/config.mk \
-		flow/scripts/scan_replace.tcl $(3)
+# Each stage depends on a content stamp of its own inputs (see stamp_rules), so
+# that it runs again when an input's content changes, not its date. The scan
+# swap follows every synthesis, and the later stages run ORFS's do- targets,
+# which never go back to synthesis and undo the swap.
+$(BUILD)/$(1)/1_synth.v: $(STAMPS)/$(1).synth.md5
+	$(call orfs,$(1)) clean_synth
 	$(call orfs,$(1)) DONT_USE_CELLS="$(SYNTH_DONT_USE)" synth
 	SCAN_ODB=$(call results,$(1))/1_synth.odb openroad -exit -no_splash -threads $(NUM_CORES) \
 		flow/scripts/scan_replace.tcl > $(call work,$(1))/scan_replace.log 2>&1 \
@@ -78,13 +79,11 @@ $(BUILD)/$(1)/1_synth.v: $(wildcard rtl/lib/*.sv rtl/$(2)/*.sv constraints/*.sdc
 	tail -1 $(call work,$(1))/scan_replace.log
 	cp $(call results,$(1))/1_2_yosys.v $$@
 
-$(BUILD)/$(1)/2_floorplan.odb: $(BUILD)/$(1)/1_synth.v flow/pins/$(1).pins \
-		flow/scripts/floorplan_$(2).tcl flow/scripts/pin_list.tcl flow/scripts/pdn_$(2).tcl
+$(BUILD)/$(1)/2_floorplan.odb: $(BUILD)/$(1)/1_synth.v $(STAMPS)/$(1).floorplan.md5
 	$(call orfs,$(1)) DONT_USE_CELLS="$(DONT_USE)" do-floorplan
 	cp $(call results,$(1))/2_floorplan.odb $$@
 
-$(BUILD)/$(1)/3_3_place_gp.odb: $(BUILD)/$(1)/2_floorplan.odb flow/scripts/post_global_place.tcl \
-		flow/scripts/scan_stitch.tcl
+$(BUILD)/$(1)/3_3_place_gp.odb: $(BUILD)/$(1)/2_floorplan.odb $(STAMPS)/$(1).place.md5
 	$(call orfs,$(1)) DONT_USE_CELLS="$(DONT_USE)" do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 	cp $(call work,$(1))/reports/asap7/$(1)/base/scan_chains.rpt $(BUILD)/$(1)/scan_chains.rpt
 	cp $(call results,$(1))/3_3_place_gp.odb $$@
@@ -98,20 +97,27 @@ $(1)-global-route: $(BUILD)/$(1)/5_1_grt.odb
 $(1)-route: $(BUILD)/$(1)/5_route.odb
 $(1)-final: $(BUILD)/$(1)/6_final.gds
 
-$(BUILD)/$(1)/4_cts.odb: $(BUILD)/$(1)/3_place.odb flow/scripts/cts_pre.tcl flow/scripts/cts_post.tcl
+# The tree's stage repairs the functional mode, and a session of its own then
+# repairs hold in scan shift.
+$(BUILD)/$(1)/4_cts.odb: $(BUILD)/$(1)/3_place.odb $(STAMPS)/$(1).cts.md5
 	$(call orfs,$(1)) DONT_USE_CELLS="$(DONT_USE)" do-4_1_cts do-4_cts
+	rm -f $(call results,$(1))/4_2_shift_hold.odb
+	$(call orfs,$(1)) DONT_USE_CELLS="$(DONT_USE)" RUN_LOG_NAME_STEM=4_2_shift_hold \
+		run RUN_SCRIPT=$(CURDIR)/flow/scripts/cts_shift_hold.tcl > /dev/null
+	cp $(call results,$(1))/4_2_shift_hold.odb $(call results,$(1))/4_cts.odb
+	grep '^cts_shift_hold:' $(call work,$(1))/logs/asap7/$(1)/base/4_2_shift_hold.log
 	cp $(call results,$(1))/4_cts.odb $$@
 
 # Global routing stops on overflow, and leaves 5_1_grt-failed.odb to look at.
-$(BUILD)/$(1)/5_1_grt.odb: $(BUILD)/$(1)/4_cts.odb
+$(BUILD)/$(1)/5_1_grt.odb: $(BUILD)/$(1)/4_cts.odb $(STAMPS)/$(1).global-route.md5
 	$(call orfs,$(1)) DONT_USE_CELLS="$(DONT_USE)" do-5_1_grt
 	cp $(call results,$(1))/5_1_grt.odb $$@
 
-$(BUILD)/$(1)/5_route.odb: $(BUILD)/$(1)/5_1_grt.odb flow/scripts/route_pre_detail.tcl
+$(BUILD)/$(1)/5_route.odb: $(BUILD)/$(1)/5_1_grt.odb $(STAMPS)/$(1).route.md5
 	$(call orfs,$(1)) DONT_USE_CELLS="$(DONT_USE)" do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	cp $(call results,$(1))/5_route.odb $$@
 
-$(BUILD)/$(1)/6_final.gds: $(BUILD)/$(1)/5_route.odb flow/scripts/final_corners.tcl $(4)
+$(BUILD)/$(1)/6_final.gds: $(BUILD)/$(1)/5_route.odb $(STAMPS)/$(1).final.md5 $(4)
 	$(call orfs,$(1)) DONT_USE_CELLS="$(DONT_USE)" do-finish do-gds
 	for file in 6_final.odb 6_final.sdc 6_final.v 6_final.spef; do \
 		cp $(call results,$(1))/$$$$file $(BUILD)/$(1)/ || exit 1; \
@@ -120,11 +126,13 @@ $(BUILD)/$(1)/6_final.gds: $(BUILD)/$(1)/5_route.odb flow/scripts/final_corners.
 	cp $(call results,$(1))/6_final.gds $$@
 
 # The configurations name the files under build/, so another BUILD gets a copy
-# with its own paths. The partition is signed off ahead of the top, whose
-# check of the levels reads the partition's report.
+# with its own paths, under the level's name, which the open items use. The
+# partition is signed off ahead of the top, whose check of the levels reads
+# the partition's report.
 $(1)-signoff: $(BUILD)/$(1)/6_final.gds
-	sed 's|"build/|"$(BUILD)/|' signoff/$(1).toml > $(BUILD)/$(1).signoff.toml
-	signoff run $(BUILD)/$(1).signoff.toml -j $(NUM_CORES) --out $(BUILD)/signoff/$(1)
+	sed -e 's|"build/|"$(BUILD)/|g' $(if $(4),-e '/mce_site_slow.lib/a report = "$(BUILD)/signoff/mce_site/report.json"') \
+		signoff/$(1).toml > $(BUILD)/$(1).toml
+	signoff run $(BUILD)/$(1).toml -j $(NUM_CORES) --out $(BUILD)/signoff/$(1)
 
 $(1)-check: $(BUILD)/$(1)/3_place.odb
 	$(PYTHON) scripts/check_floorplan.py --legal --level $(1) --config flow/$(1)/config.mk \
@@ -140,6 +148,41 @@ $(1)-timing: $(BUILD)/$(1)/3_place.odb
 $(1)-clean:
 	rm -rf $(call work,$(1))
 endef
+
+# content stamps
+# A stamp holds the md5 of a stage's inputs and is rewritten only when that
+# changes. Make looks at the stamp's date again after its recipe, so an
+# unchanged stamp leaves the stage alone.
+STAMPS = $(BUILD)/stamps
+.PHONY: FORCE
+FORCE:
+
+$(STAMPS)/%.md5: FORCE
+	@mkdir -p $(STAMPS)
+	@md5sum $(STAMP_INPUTS_$*) > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; fi
+
+# stage inputs per level: (level, RTL folder, views that the level reads)
+define stamp_inputs
+STAMP_INPUTS_$(1).synth = $(sort $(wildcard rtl/lib/*.sv rtl/$(2)/*.sv)) $(sort $(wildcard constraints/$(1).*.sdc)) \
+	constraints/mce_electrical.sdc flow/$(1)/config.mk flow/scripts/scan_replace.tcl $(3)
+STAMP_INPUTS_$(1).floorplan = flow/pins/$(1).pins flow/scripts/floorplan_$(2).tcl flow/scripts/pin_list.tcl \
+	flow/scripts/macro_tracks.tcl flow/scripts/pdn_$(2).tcl
+STAMP_INPUTS_$(1).place = flow/scripts/post_global_place.tcl flow/scripts/scan_stitch.tcl
+STAMP_INPUTS_$(1).cts = flow/$(1)/backend.mk flow/scripts/cts_pre.tcl flow/scripts/cts_post.tcl \
+	flow/scripts/cts_shift_hold.tcl
+STAMP_INPUTS_$(1).global-route = flow/$(1)/backend.mk
+STAMP_INPUTS_$(1).route = flow/$(1)/backend.mk flow/scripts/route_pre_detail.tcl
+STAMP_INPUTS_$(1).final = flow/$(1)/backend.mk flow/scripts/final_corners.tcl flow/scripts/final_pre_report.tcl
+$(STAMPS)/$(1).synth.md5: $(firstword $(3))
+endef
+
+$(eval $(call stamp_inputs,mce_site,site))
+# The top reads the routed partition's views. Early runs, such as CI's, name
+# the placed abstract instead: SITE_VIEWS_READY=$(BUILD)/mce_site/mce_site.lef.
+SITE_VIEWS_READY ?= $(BUILD)/mce_site/views.done
+$(eval $(call stamp_inputs,mce_top,top,$(SITE_VIEWS_READY) $(addprefix $(BUILD)/mce_site/,mce_site.lef \
+	mce_site_slow.lib mce_site_fast.lib)))
 
 $(eval $(call level_rules,mce_site,site))
 $(eval $(call level_rules,mce_top,top,$(BUILD)/mce_site/mce_site.lef,$(BUILD)/mce_site/views.done))

@@ -66,7 +66,8 @@ partition_flow() {
     constraints/mce_site.func.sdc
   step report_selftests make --no-print-directory check-selftest
   step site_views make --no-print-directory mce_site-abstract NUM_CORES=4
-  step top_synth make --no-print-directory mce_top-synth NUM_CORES=4
+  step top_synth make --no-print-directory mce_top-synth NUM_CORES=4 \
+    SITE_VIEWS_READY=build/mce_site/mce_site.lef
   step top_early signoff_step "$out/top_early" \
     run signoff/mce_top.toml --early build/mce_top/1_synth.v --out build/signoff/ci_top_early
   wait

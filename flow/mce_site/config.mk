@@ -65,22 +65,16 @@ export PDN_TCL = $(PROJECT)/flow/scripts/pdn_site.tcl
 export POST_GLOBAL_PLACE_TCL = $(PROJECT)/flow/scripts/post_global_place.tcl
 export PLACE_DENSITY = 0.60
 
-# clock tree
-# The SRAMs' and the register file's clock pins come off their nets before the
-# tree is built and hang on the register tree after it (cts_pre.tcl and
-# cts_post.tcl). The hook then reads the constraints again, so that the port
-# budgets count from the registers' mean arrival, and repairs at both corners.
-# The hold margin covers the 4 to 6 ps that the partition loses in the top.
-export PRE_CTS_TCL = $(PROJECT)/flow/scripts/cts_pre.tcl
-export POST_CTS_TCL = $(PROJECT)/flow/scripts/cts_post.tcl
-export FLOW_SDC_FILE = $(PROJECT)/constraints/mce_site.flow.sdc
-export SKIP_CTS_REPAIR_TIMING = 1
-export HOLD_SLACK_MARGIN = 20
+# Setup lost 22 ps and one net's slew 85 ps from global to detailed routing,
+# mostly on the sine tables' address nets, so repair at global route keeps
+# these margins (ps and percent). The floorplan's setup repair and the
+# placement's repair_design read them too.
+export SETUP_SLACK_MARGIN = 30
+export SLEW_MARGIN = 20
 
-# routing
+# routing layers, which placement reads too
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M5
-export PRE_DETAIL_ROUTE_TCL = $(PROJECT)/flow/scripts/route_pre_detail.tcl
 
-# final report, with the SPEF read for each corner
-export POST_FINAL_REPORT_TCL = $(PROJECT)/flow/scripts/final_corners.tcl
+# clock tree, routing and final stages, which the Makefile stamps apart
+include $(PROJECT)/flow/mce_site/backend.mk

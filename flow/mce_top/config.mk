@@ -58,6 +58,13 @@ export PLACE_DENSITY = 0.60
 # (GPL-0305) at the default step. A smaller maximum step converges.
 export MAX_PLACE_STEP_COEF = 1.03
 
-# routing
+# repair margins, as in the partition
+export SETUP_SLACK_MARGIN = 30
+export SLEW_MARGIN = 20
+
+# routing layers, which placement reads too
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+
+# clock tree, routing and final stages, which the Makefile stamps apart
+include $(PROJECT)/flow/mce_top/backend.mk

@@ -41,7 +41,9 @@ foreach sram $grid_srams index {0 1 2 3} {
   lassign [master_size $sram] width height
   set column [expr {$index / 2}]
   set level [expr {$index % 2}]
-  set y [expr {$core_top - ($level + 1) * $height}]
+  # Two rows between the SRAMs of a column, since a wire on the upper one's
+  # bottom pin broke M4 spacing to the lower one where they abutted.
+  set y [expr {$core_top - ($level + 1) * $height - $level * 2 * 0.27}]
   if {$column == 0} {
     set x $core_left
     set orientation MY

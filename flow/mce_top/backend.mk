@@ -1,0 +1,27 @@
+# mce_top: clock tree, routing and final stages
+
+# clock tree
+# As in the partition, the covariance SRAMs' clock pins come off their nets
+# before the tree is built and hang on the register tree after it, and the
+# hook reads the constraints again and repairs at both corners. The
+# partitions stay on the tree builder's macro tree, which allows for the
+# insertion delay that their views give.
+export PRE_CTS_TCL = $(PROJECT)/flow/scripts/cts_pre.tcl
+export POST_CTS_TCL = $(PROJECT)/flow/scripts/cts_post.tcl
+export REGISTER_TREE_MACROS = fakeram7_64x256
+export FLOW_SDC_FILE = $(PROJECT)/constraints/mce_top.flow.sdc
+export SHIFT_SDC_FILE = $(PROJECT)/constraints/mce_top.shift.sdc
+export SKIP_CTS_REPAIR_TIMING = 1
+export REPAIR_MAX_FANOUT = 32
+export HOLD_SLACK_MARGIN = 20
+export SHIFT_HOLD_SLACK_MARGIN = 30
+
+# routing
+export PRE_DETAIL_ROUTE_TCL = $(PROJECT)/flow/scripts/route_pre_detail.tcl
+
+# final report and GDS
+# M8 and M9 carry the mesh and have no resistance in the platform, which
+# stops the flow's drop analysis (final_pre_report.tcl gives them some).
+export PRE_FINAL_REPORT_TCL = $(PROJECT)/flow/scripts/final_pre_report.tcl
+export POST_FINAL_REPORT_TCL = $(PROJECT)/flow/scripts/final_corners.tcl
+export ADDITIONAL_GDS = $(SITE_VIEWS)/6_final.gds
