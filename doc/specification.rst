@@ -454,8 +454,10 @@ the middle of the south edge, eleven rows up so that the ingress pins under
 it can leave sideways, and the NCOs and rotators beside it. The grid
 SRAMs have all their pins on the left edge on M4, so they stand in two
 columns flush with the core's west and east edges, the west column mirrored,
-with their pins facing the writer and the read port in the middle. Every
-macro has a 2 um keep-out.
+with their pins facing the writer and the read port in the middle. The two
+SRAMs of a column stand two rows apart, because the upper one's lowest pin
+lies on its bottom edge and a wire on it broke M4 spacing to an abutting
+SRAM. Every macro has a 2 um keep-out.
 
 Top
 ~~~
@@ -502,7 +504,9 @@ Power grid
 ----------
 
 M1 and M2 rails with M5 and M6 straps run inside each partition, and the
-partition's M6 straps are its supply pins. The top adds M7 straps across
+partition's M6 straps are its supply pins. The M5 straps stand at 1.8 um,
+a third of the M6 pitch, so that enough of them cross the register file's
+M4 supply straps to keep its drop inside the partition's share. The top adds M7 straps across
 them and an M8 and M9 mesh fed from bumps at a 50 um pitch. Each bump is
 given to sign-off as a set of points on the M9 straps under its pad. The 3%
 static drop is shared as 0.5% inside a partition and 2.5% in the top, with

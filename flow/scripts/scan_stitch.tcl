@@ -296,6 +296,8 @@ if {$open_inputs} {
     }
   }
 
+  set port_buffer [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
+  set core [$block getCoreArea]
   dict for {port order} $chain_flops {
     if {![llength $order]} {
       error "scan_stitch: chain $port ([dict get $chain_domains $port]) would be empty"
@@ -342,7 +344,20 @@ if {$open_inputs} {
     if {$tie_net ne "NULL"} {
       scan_stitch_prune $tie_net
     }
-    $scan_out connect $net
+
+    # The ports were buffered before the chains existed, and the last flop
+    # also drives logic, so scan_out gets a buffer of its own at the port.
+    # Detailed placement legalizes it.
+    set buffer [odb::dbInst_create $block $port_buffer "scan_out_buffer_$port"]
+    [$buffer findITerm A] connect $net
+    set port_net [odb::dbNet_create $block "scan_out_port_$port"]
+    [$buffer findITerm Y] connect $port_net
+    $scan_out connect $port_net
+    lassign [scan_stitch_point $scan_out] x y
+    set x [expr {min(max($x, [$core xMin]), [$core xMax] - [$port_buffer getWidth])}]
+    set y [expr {min(max($y, [$core yMin]), [$core yMax] - [$port_buffer getHeight])}]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
   }
 }
 
