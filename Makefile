@@ -216,6 +216,22 @@ $(BUILD)/mce_site/views.done: $(BUILD)/mce_site/6_final.gds flow/scripts/write_v
 	cp $(call results,mce_site)/mce_site.lef $(BUILD)/mce_site/mce_site.lef
 	touch $@
 
+# sign-off from a clean checkout: both levels built to GDS, the command at
+# each (the partition first, since the top's run reads its report), then the
+# project's own reports on the final databases and their self-test
+.PHONY: signoff reports check-selftest-final
+signoff:
+	$(MAKE) --no-print-directory mce_site-signoff
+	$(MAKE) --no-print-directory mce_top-signoff
+	$(MAKE) --no-print-directory reports
+	$(MAKE) --no-print-directory check-selftest-final
+
+reports: $(BUILD)/mce_site/6_final.gds $(BUILD)/mce_top/6_final.gds
+	BUILD=$(BUILD) THREADS=$(NUM_CORES) PYTHON=$(PYTHON) scripts/final_reports.sh
+
+check-selftest-final: $(BUILD)/mce_site/6_final.gds $(BUILD)/mce_top/6_final.gds
+	BUILD=$(BUILD) THREADS=$(NUM_CORES) PYTHON=$(PYTHON) scripts/final_reports.sh --selftest
+
 # landing checks, as .ci/run calls them
 ci:
 	bash scripts/ci.sh

@@ -59,6 +59,8 @@ foreach inst [$block getInsts] {
     set kind macro
   } elseif {[$master getType] in {CORE_WELLTAP ENDCAP}} {
     set kind tap
+  } elseif {[$master getType] eq "CORE_SPACER"} {
+    set kind fill
   }
   set se -
   if {[string match SDFH* [$master getName]]} {
@@ -96,14 +98,16 @@ foreach bterm [$block getBTerms] {
 
 
 def read_config(path):
-    """The 'export NAME = value' settings of a flow configuration, after any
-    'include FILE' (from the project root) that it starts with."""
+    """The 'export NAME = value' settings of a flow configuration, with those
+    of each 'include FILE' (from the project root, or under $(PROJECT)) in its
+    place."""
     settings = {}
     text = pathlib.Path(path).read_text().replace("\\\n", " ")
     for line in text.splitlines():
         included = re.match(r"\s*include\s+(\S+)\s*$", line)
         if included:
-            settings.update(read_config(ROOT / included.group(1)))
+            name = included.group(1).replace("$(PROJECT)/", "")
+            settings.update(read_config(ROOT / name))
             continue
         match = re.match(r"\s*(?:export\s+)?([A-Z_0-9]+)\s*[?:]?=\s*(.*?)\s*$", line)
         if match:
@@ -223,8 +227,10 @@ def check_size(check, level, settings, facts):
 
 
 def check_utilization(check, level, facts):
+    """Cells, taps and macros over the core. Fill and decap cells, which a
+    routed database has in every free site, are left out."""
     core = facts["core"]
-    used = sum(area(inst["box"]) for inst in facts["insts"])
+    used = sum(area(inst["box"]) for inst in facts["insts"] if inst["kind"] != "fill")
     percent = 100.0 * used / area(core)
     limit = PLAN[level]["utilization_pct"]
     if limit is None:
@@ -422,7 +428,7 @@ def check_scan(check, facts):
     open_enables = [inst["name"] for inst in flops if inst["master"].startswith("SDFH") and inst["se"] == "open"]
     check.expect(not open_enables, f"every scan flop's SE connected ({len(open_enables)} open)")
     scan = sum(1 for inst in flops if inst["master"].startswith("SDFH"))
-    print(f"note  {scan} scan flops, {len(flops) - scan} synchronizer flops; chains not stitched yet")
+    print(f"note  {scan} scan flops, {len(flops) - scan} synchronizer flops")
 
 
 def run(level, config, pin_list, facts, legal):

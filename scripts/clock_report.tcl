@@ -4,7 +4,8 @@
 #   ODB        database after clock tree synthesis (required)
 #   SDC        one mode's constraints (required)
 #   SPEF       extracted parasitics; without it they are estimated from placement
-#   LIB_FILES  Liberty files beyond the platform's SS views, such as a partition's
+#   CORNER     slow or fast (default slow)
+#   LIB_FILES  Liberty files beyond the platform's views, such as a partition's
 #   LIMITS     "clock skew insertion ..." in ps; default by design name below
 
 # Skew is global, the spread of rise arrivals over every register of the domain.
@@ -47,10 +48,19 @@ if {[info exists ::env(LIMITS)] && $::env(LIMITS) ne ""} {
 }
 
 # Liberty
-# The platform's SS views of every Vt in use and of its own macros come first,
-# and LIB_FILES adds the rest, such as a hardened partition's view.
+# The platform's views at the corner of every Vt in use, in the versions that
+# the flow reads, and its macros' typical views come first. LIB_FILES adds the
+# rest, such as a hardened partition's view.
 suppress_message STA 1212
 set platform_dir $::env(FLOW_HOME)/platforms/asap7
+set corner slow
+if {[info exists ::env(CORNER)] && $::env(CORNER) ne ""} {
+  set corner $::env(CORNER)
+}
+if {![dict exists {slow SS fast FF} $corner]} {
+  finish ERROR "unknown CORNER $corner"
+}
+set process [dict get {slow SS fast FF} $corner]
 set lib_files {}
 set vts {}
 set masters [dict create]
@@ -65,7 +75,13 @@ dict for {name master} $masters {
     }
   } elseif {[regexp {_ASAP7_75t_(R|L|SL)$} $name -> vt] && $vt ni $vts} {
     lappend vts $vt
-    set lib_files [concat [lsort [glob $platform_dir/lib/NLDM/asap7sc7p5t_*_${vt}VT_SS_nldm_2*.lib*]] $lib_files]
+    foreach {group date} {AO 211120 INVBUF 220122 OA 211120 SIMPLE 211120 SEQ 220123} {
+      set found [glob -nocomplain $platform_dir/lib/NLDM/asap7sc7p5t_${group}_${vt}VT_${process}_nldm_${date}.lib*]
+      if {[llength $found] != 1} {
+        finish ERROR "no single Liberty file for $group ${vt}VT $process"
+      }
+      set lib_files [concat $found $lib_files]
+    }
   }
 }
 if {[info exists ::env(LIB_FILES)]} {
@@ -245,7 +261,7 @@ dict for {clock_name limit} $limits {
   }
 }
 
-set text "$design ($parasitics): [join $summary {, }]"
+set text "$design $corner ($parasitics): [join $summary {, }]"
 if {$faults > 0} {
   finish FAIL $text
 }
