@@ -219,18 +219,34 @@ $(BUILD)/mce_site/views.done: $(BUILD)/mce_site/6_final.gds flow/scripts/write_v
 # sign-off from a clean checkout: both levels built to GDS, the command at
 # each (the partition first, since the top's run reads its report), then the
 # project's own reports on the final databases and their self-test
-.PHONY: signoff reports check-selftest-final
+.PHONY: signoff reports check-selftest-final xcheck-final scan-sim-final
 signoff:
 	$(MAKE) --no-print-directory mce_site-signoff
 	$(MAKE) --no-print-directory mce_top-signoff
 	$(MAKE) --no-print-directory reports
 	$(MAKE) --no-print-directory check-selftest-final
+	$(MAKE) --no-print-directory xcheck-final
+	$(MAKE) --no-print-directory scan-sim-final
 
 reports: $(BUILD)/mce_site/6_final.gds $(BUILD)/mce_top/6_final.gds
 	BUILD=$(BUILD) THREADS=$(NUM_CORES) PYTHON=$(PYTHON) scripts/final_reports.sh
 
 check-selftest-final: $(BUILD)/mce_site/6_final.gds $(BUILD)/mce_top/6_final.gds
 	BUILD=$(BUILD) THREADS=$(NUM_CORES) PYTHON=$(PYTHON) scripts/final_reports.sh --selftest
+
+# four-state check and scan shift on the routed levels
+xcheck-final: $(BUILD)/mce_site/6_final.gds $(BUILD)/mce_top/6_final.gds
+	XCHECK_WORK=$(BUILD)/xcheck/site scripts/xcheck.sh --netlist $(BUILD)/mce_site/6_final.v
+	XCHECK_WORK=$(BUILD)/xcheck/top scripts/xcheck.sh --netlist $(BUILD)/mce_top/6_final.v \
+		--netlist $(BUILD)/mce_site/6_final.v
+	XCHECK_WORK=$(BUILD)/xcheck/top_selftest scripts/xcheck.sh --selftest --netlist $(BUILD)/mce_top/6_final.v \
+		--netlist $(BUILD)/mce_site/6_final.v
+
+scan-sim-final: $(BUILD)/mce_site/6_final.gds $(BUILD)/mce_top/6_final.gds
+	SCAN_WORK=$(BUILD)/scan_sim/site scripts/scan_shift_sim.sh $(BUILD)/mce_site/6_final.odb \
+		$(BUILD)/mce_site/scan_chains.rpt
+	SCAN_WORK=$(BUILD)/scan_sim/top scripts/scan_shift_sim.sh $(BUILD)/mce_top/6_final.odb \
+		$(BUILD)/mce_top/scan_chains.rpt $(BUILD)/mce_site/6_final.odb $(BUILD)/mce_site/scan_chains.rpt
 
 # landing checks, as .ci/run calls them
 ci:

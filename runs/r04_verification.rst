@@ -67,4 +67,4 @@ inputs:
   buffer is always empty because the first write takes several site cycles;
 * bit 21 of the ``SYMBOLS`` adder, which needs 2^21 symbols to show.
 
-Coverage is not in CI yet, because the RTL is not frozen.
+Coverage has run in CI since the RTL freeze, which the README declares.

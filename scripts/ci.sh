@@ -52,6 +52,15 @@ function_checks() {
     run signoff/mce_site.toml --only lock,design,bench,mutants -j 6 --out build/signoff/ci_site
 }
 
+# line and branch coverage at both levels, side by side
+coverage_checks() {
+  step signoff_coverage_top signoff_step "$out/signoff_coverage_top" \
+    run signoff/mce_top.toml --only coverage -j 2 --out build/signoff/ci_cov_top &
+  step signoff_coverage_site signoff_step "$out/signoff_coverage_site" \
+    run signoff/mce_site.toml --only coverage -j 2 --out build/signoff/ci_cov_site &
+  wait
+}
+
 # the partition through global placement, with the gates on its database,
 # then its placed views and the top's netlist for the top's early run
 partition_flow() {
@@ -75,6 +84,7 @@ partition_flow() {
 
 cheap &
 function_checks &
+coverage_checks &
 partition_flow &
 wait
 

@@ -34,6 +34,71 @@ hold = { scan_en = 0, scan_mode = 0 }
 stage = "layout"
 reason = "scan chains are stitched by the flow after synthesis"
 
+# The AHB slave reads bit 1 of htrans only.
+[[allow]]
+what = "unread_input"
+names = ["ahb_htrans[0]"]
+reason = "A transfer starts on htrans[1] alone, so NONSEQ and SEQ are served alike and BUSY counts as IDLE, as the configuration port is specified. Bit 0 drives nothing."
+
+# configuration bridge crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cfg_bridge.request"]
+to = ["u_cfg_bridge.u_request_sync.sync_stage1"]
+reason = "Request of the configuration bridge's four-phase handshake, hclk to core_clk through the two-stage u_request_sync. It is a registered level that stays high until the acknowledge has come back, so the core side sees every request whatever the phase of the two clocks."
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cfg_bridge.acknowledge"]
+to = ["u_cfg_bridge.u_ack_sync.sync_stage1"]
+reason = "Acknowledge of the same four-phase handshake, core_clk to hclk through the two-stage u_ack_sync. It is a registered level that rises when the access is done and falls only after the request has fallen, and the hclk side raises no new request until it has seen the fall."
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cfg_bridge.ready_flag"]
+to = ["u_cfg_bridge.u_ready_sync.sync_stage1"]
+reason = "Core-ready flag, core_clk to hclk through the two-stage u_ready_sync. It is a registered level that is low during a core reset and rises one cycle after the core domain leaves it, so it changes only around a core reset of at least 32 core_clk cycles. The slave answers ERROR while it reads the flag low."
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cfg_bridge.hold_write", "u_cfg_bridge.hold_addr", "u_cfg_bridge.hold_wdata"]
+to = ["u_cfg_bridge.access_write", "u_cfg_bridge.access_addr", "u_cfg_bridge.access_wdata"]
+reason = "Write flag, address and write data of an access, loaded on hclk no later than the edge that raises the request and held until its acknowledge has returned through u_ack_sync. The core side takes them only when the request seen through u_request_sync rises, two core_clk edges after they settled at the least."
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cfg_bridge.host_rdata"]
+to = ["u_ahb_slave.ahb_hrdata"]
+reason = "Read data of the bridge, a core_clk register that synthesis names after its host_rdata output. It is loaded on the edge that raises the acknowledge and holds until the next access, and the slave takes it on hclk only once the acknowledge has crossed through u_ack_sync."
+
+# resets, by mode
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+to = ["u_core_reset_sync.sync_stage1", "u_core_reset_sync.rst_n_out"]
+modes = ["func"]
+reason = "core_rst_n is asserted asynchronously and released through the two-stage reset synchronizer u_core_reset_sync on core_clk. Two more registers follow it in the top and in each partition, so every core_clk register leaves reset on the same edge."
+
+[[crossing]]
+scheme = "reset"
+from = ["hreset_n"]
+to = ["u_host_reset_sync.sync_stage1", "u_host_reset_sync.rst_n_out"]
+modes = ["func"]
+reason = "hreset_n is asserted asynchronously and released through the two-stage reset synchronizer u_host_reset_sync on hclk, whose output resets the AHB slave and the hclk side of the bridge."
+
+[[crossing]]
+scheme = "other"
+from = ["site_rst*_n"]
+to = ["u_site*.site_rst_n"]
+modes = ["func"]
+reason = "Each site reset runs straight to the site_rst_n pin of its partition, which synchronizes it with its own two-stage reset synchronizer on site_clk. The partition's configuration lists and checks that synchronizer, and the top adds no logic on the path."
+
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n", "hreset_n", "site_rst*_n"]
+modes = ["shift"]
+reason = "In shift, scan_clk clocks every reset synchronizer and every register alike, and the chains only shift, so no reset meets a second clock there. The resets keep the bound of the reset constraints, which both modes read."
+
 # coverage items that no functional input reaches
 [[coverage.exclude]]
 module = "mce_clock_mux"

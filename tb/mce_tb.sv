@@ -27,6 +27,9 @@ module mce_tb;
   // drive a little after the edge, as in the AHB master
   localparam real DRIVE = 0.05;
 
+  // resets rise at time 0 and fall this much later, ahead of every clock
+  localparam real RAMP = 0.002;
+
   localparam int SITE_DEPTH = 32768;
   localparam int EXPECT_DEPTH = 32768;
 
@@ -1501,9 +1504,22 @@ module mce_tb;
              site_ppm[0], site_ppm[1], site_ppm[2], site_ppm[3]);
   endtask
 
+  // The top's reset pipeline registers and the partitions' reset register
+  // have no reset of their own, so on the first two core_clk edges the RTL's
+  // checks would judge power-up state. They are armed on the fourth edge,
+  // while the power-on reset is still asserted.
+  task automatic arm_checks();
+    repeat (4) @(posedge core_clk);
+    $asserton;
+  endtask
+
+  // power-on ramp: every reset falls before the first clock edge
   initial begin
-    core_rst_n = 1'b0;
-    hreset_n = 1'b0;
+    $assertoff;
+    core_rst_n = 1'b1;
+    hreset_n = 1'b1;
+    core_rst_n <= #(RAMP) 1'b0;
+    hreset_n <= #(RAMP) 1'b0;
     scan_clk = 1'b0;
     scan_en = 1'b0;
     scan_mode = 1'b0;
@@ -1513,6 +1529,7 @@ module mce_tb;
     settings();
     start_clocks();
     fork
+      arm_checks();
       watchdog();
       serve_site(0);
       serve_site(1);

@@ -29,6 +29,7 @@ module mce_tb_site #(
 
   // drive a little after the edge, as in the AHB master
   localparam real DRIVE = 0.05;
+  localparam real RAMP = 0.002;
 
   // {flags, tuser, tdata}; flag 0 tlast, 1 reset after the beat, 2 long gap before it
   logic [83:0] beats [DEPTH];
@@ -51,8 +52,10 @@ module mce_tb_site #(
   int errors = 0;
   int resets = 0;
 
+  // power-on ramp, as in the top-level bench
   initial begin
-    rst_n = 1'b0;
+    rst_n = 1'b1;
+    rst_n <= #(RAMP) 1'b0;
     tvalid = 1'b0;
     tdata = '0;
     tuser = '0;
