@@ -284,9 +284,15 @@ check-selftest: $(BUILD)/mce_site/3_3_place_gp.odb
 		> $(CHECKS)/vt_placed.rpt 2>&1
 	tail -n 1 $(CHECKS)/gray_placed.rpt $(CHECKS)/vt_placed.rpt
 
-# pictures for the documents, from each level's placed timing run
+# pictures for the documents, from each level's placed timing run and the
+# final stage's own pictures
 pictures:
 	klayout -zz -r scripts/shrink_picture.py -rd source=$(BUILD)/mce_site/placed.png \
 		-rd target=doc/images/mce_site_placed.png -rd width=300
 	klayout -zz -r scripts/shrink_picture.py -rd source=$(BUILD)/mce_top/placed.png \
 		-rd target=doc/images/mce_top_placed.png -rd width=640
+	for view in routing clocks; do \
+		klayout -zz -r scripts/shrink_picture.py -rd target=doc/images/mce_site_$$view.png -rd width=340 \
+			-rd source=$(call work,mce_site)/reports/asap7/mce_site/base/final_$$view.webp.png \
+			|| exit 1; \
+	done
