@@ -91,8 +91,36 @@ estimates. Hold is at FF.
      - not run
      - not run
      - 27,783 cells, 3,984 um2
+   * - r07
+     - ``mce_site``
+     - GDS, trial 3 (scratch floorplan and grid)
+     - -7.0 (estimate)
+     - -8.5
+     - +14.1
+     - 0
+     - 0
+     - 41,125 cells, 5,423 um2, 53.4%
+   * - r08
+     - ``mce_site``
+     - GDS, signed off
+     - +32.4 (estimate)
+     - 0
+     - +16.8
+     - 0
+     - 0
+     - 44,316 cells, 5,660 um2, 54.9%
+   * - r09
+     - ``mce_site``
+     - global route, shift hold margin 20 ps (trial)
+     - +29.2 (estimate)
+     - 0
+     - not run
+     - 0
+     - not run
+     - 41,355 cells, 53.5%
 
 The function checks (r04) have their own record: 100% of lines and
-branches at both levels, 100% of mutants caught.
+branches at both levels, 100% of mutants caught. The RTL is frozen at the
+commit that the README names, and coverage has run in CI since.
 
 Each run has a record of its own in this folder, under its run number.

@@ -9,41 +9,53 @@ two DMRS symbols of a slot. Four hardened site partitions (`mce_site`) feed a
 top (`mce_top`) that aligns them by timestamp and sends estimates and
 covariance to the equalizer on a 128-bit AXI4-Stream.
 
-![placed mce_site](doc/images/mce_site_placed.png)
+![routed mce_site](doc/images/mce_site_routing.png)
 
-The picture shows `mce_site` after placement (run r02): the four grid SRAMs
-in two columns at the north, the elastic-buffer register file in the middle
-of the south edge. The placed top (run r06) is in doc/images as well.
+The picture shows the routed `mce_site` (run r08): the four grid SRAMs in
+two columns at the north, two rows apart within a column, and the
+elastic-buffer register file in the middle of the south edge, eleven rows
+up. Its clock tree is in `doc/images/mce_site_clocks.png`, and the placed
+top (run r06) is in doc/images as well.
 
 ## Status
 
-The design is **not signed off**. Both levels are at placement; clock tree,
-routing, GDS and the whole sign-off run are the next work. Open items stand
-in `signoff/pending` with their figures.
+`mce_site` is **signed off**: the whole `signoff run` passed (27 checks,
+run r08) and its figures are recorded in `runs/signoff.csv`. The top is
+**not signed off**. Open items stand in `signoff/pending` with their
+figures, the project's own reports among them.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core_clk 1.125 GHz at SS, placed (WNS within about 5%) | -44 ps | `mce_site` -39.3 ps; `mce_top` -12.5 ps (estimate) | r02, r06 |
+| core_clk 1.125 GHz, `mce_site` routed | setup and hold slack 0 | +32.4 ps at SS, +16.8 ps at FF (estimate, typical-only SRAM views) | r08 |
 | throughput, lane-cycles per DMRS symbol | 27,648 | 13,824 cycles x 2 lanes = 27,648 | bench `test=workload` |
 | required ppm and skew simulation | under 50,000 cycles, no overflow, output as the model | 35,786 cycles, output equal, no assertion | bench `test=ppm` |
-| partition utilization | 54% | 51.0% placed | r02 |
+| partition utilization | 54% | **54.9%** routed (53.5% at global route with a 20 ps shift hold margin) | r08, r09 |
 | channels between partitions | 12 um | 11.99 um (floorplan) | r03 |
-| Gray bus delay and spread | 600 ps, 150 ps | not yet measured on a routed database | |
-| skew and insertion delay | 80/350 ps partition, 100/600 ps core_clk | no clock tree yet | |
-| SLVT share | 32% | not yet measured on the final layout | |
-| static IR drop | 0.5% partition, 2.5% top | not run | |
+| Gray bus delay and spread | 600 ps, 150 ps | 342.3 ps, 37.1 ps (routed partition) | r08 |
+| `mce_site` skew and insertion | 80 ps, 350 ps | `core_clk` 31.6 and 295.1 ps, `site_clk` 16.7 and 199.6 ps at SS | r08 |
+| core_clk skew and insertion across the hierarchy | 100 ps, 600 ps from the port | not measured on a routed top | |
+| SLVT share | 32% | 4.6% (`mce_site`) | r08 |
+| static IR drop | 0.5% partition, 2.5% top | 0.40% (`mce_site`, estimate) | r08 |
 | mutants caught | 26 of 30, 14 of 20 in control | 100% and 95% (`mce_top`), 100% and 85% (`mce_site`) | r04 |
-| line and branch coverage | 90% | 100% and 100% at both levels, two reasoned exclusions | r04 |
+| line and branch coverage | 90% | 100% and 100% at both levels, two reasoned exclusions | r04, CI |
 | top cells | 18,000 planned | 26,905 at two lanes | r01, r05 |
-| partition cells | 25,000 planned | 37,349 placed | r02 |
+| partition cells | 25,000 planned | 37,611 at synthesis, 44,316 routed | r08 |
+
+### RTL freeze
+
+The RTL is frozen as of the commit "Pipeline the aligner, the lane operands
+and the grid reader's word select". A later RTL change needs a reason from
+a report, a review or a failing test, named in its commit message. Line and
+branch coverage at both levels runs in CI from the freeze on.
 
 ## Building and testing
 
 The test command is `make ci`, which `.ci/run` calls. It runs the reference
-model's self-check, `signoff run --only lock,design,bench,mutants` at both
-levels, `mce_site` through global placement with the placement gate and the
-floorplan check, `signoff run --early` at both levels, the four-state
-simulation, and the self-tests of the project's own checks.
+model's self-check, `signoff run --only lock,design,bench,mutants` and
+`--only coverage` at both levels, `mce_site` through global placement with
+the placement gate and the floorplan check, `signoff run --early` at both
+levels, the four-state simulation, and the self-tests of the project's own
+checks. It takes about 20 minutes on 15 cores.
 
 | target | what it does |
 |---|---|
@@ -51,6 +63,16 @@ simulation, and the self-tests of the project's own checks.
 | `make cases` | regenerates `tests/cases` from `model/gen_cases.py` |
 | `make mce_site-place`, `make mce_top-place` | ORFS through placement, into `build/LEVEL` |
 | `make mce_site-timing` | placed timing report and picture |
+| `make mce_site-final`, `make mce_site-views` | the partition to GDS, then its abstract, Liberty per corner and netlist |
+| `make mce_top-final` | the top to GDS on the routed partition's views |
+| `make signoff` | both levels from a clean checkout, `signoff run` at each, then the project's own reports |
+| `make reports`, `make check-selftest-final` | the own reports on both final databases (flat timing, clocks, floorplan, SLVT, Gray buses), and each fed a bad copy |
+| `make xcheck-final`, `make scan-sim-final` | the four-state simulation and the scan shift simulation on both final netlists |
+
+Each flow stage runs again when the content of its inputs changes, not
+their dates: the Makefile keeps an md5 stamp of each stage's inputs in
+`build/stamps`. The clock tree, routing and final settings live in
+`flow/LEVEL/backend.mk`, so changing them starts the run at the tree.
 
 The project needs these tools on the machine: the `signoff` command, which is
 the project's sign-off, OpenROAD with OpenROAD-flow-scripts in `$FLOW_HOME`
