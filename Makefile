@@ -216,6 +216,36 @@ $(BUILD)/mce_site/views.done: $(BUILD)/mce_site/6_final.gds flow/scripts/write_v
 	cp $(call results,mce_site)/mce_site.lef $(BUILD)/mce_site/mce_site.lef
 	touch $@
 
+# The top's own views for the chip, written as the partition's are, at the
+# two corners that the top is closed at.
+.PHONY: mce_top-views views
+mce_top-views: $(BUILD)/mce_top/views.done
+
+$(BUILD)/mce_top/views.done: $(BUILD)/mce_top/6_final.gds flow/scripts/write_views.tcl
+	for corner in slow fast; do \
+		rm -f $(call results,mce_top)/mce_top_$$corner.lib; \
+		$(call orfs,mce_top) DONT_USE_CELLS="$(DONT_USE)" CORNERS=$$corner \
+			RUN_LOG_NAME_STEM=views_$$corner run RUN_SCRIPT=$(CURDIR)/flow/scripts/write_views.tcl; \
+		cp $(call results,mce_top)/mce_top_$$corner.lib $(BUILD)/mce_top/ || exit 1; \
+	done
+	cp $(call results,mce_top)/mce_top.lef $(BUILD)/mce_top/mce_top.lef
+	touch $@
+
+# hand-off views of both levels in one folder, with the constraints, whose
+# mode files source their neighbours and the sign-off command's sdc.tcl
+VIEWS = $(BUILD)/views
+views: $(BUILD)/mce_site/views.done $(BUILD)/mce_top/views.done
+	rm -rf $(VIEWS)
+	mkdir -p $(VIEWS)/constraints
+	for level in mce_site mce_top; do \
+		cp $(BUILD)/$$level/6_final.gds $(VIEWS)/$$level.gds || exit 1; \
+		cp $(BUILD)/$$level/6_final.v $(VIEWS)/$$level.v || exit 1; \
+		cp $(BUILD)/$$level/6_final.spef $(VIEWS)/$$level.spef || exit 1; \
+		cp $(BUILD)/$$level/$$level.lef $(BUILD)/$$level/$${level}_*.lib $(VIEWS)/ || exit 1; \
+	done
+	cp constraints/*.sdc $(VIEWS)/constraints/
+	ls $(VIEWS)
+
 # sign-off from a clean checkout: both levels built to GDS, the command at
 # each (the partition first, since the top's run reads its report), then the
 # project's own reports on the final databases and their self-test

@@ -11,8 +11,9 @@ and the arithmetic and floorplan in the specification.
 Views
 -----
 
-``make views`` builds the hand-off views of both levels from a clean checkout
-into ``build/views``.
+``make views`` collects the hand-off views of both levels into
+``build/views`` once both are routed (``make mce_top-final`` builds the
+partition first).
 
 .. list-table::
    :header-rows: 1
@@ -21,23 +22,30 @@ into ``build/views``.
      - ``mce_top``
      - ``mce_site``
    * - layout
-     - ``mce_top.gds``
+     - ``mce_top.gds`` (partitions merged)
      - ``mce_site.gds``
    * - abstract
      - ``mce_top.lef``
      - ``mce_site.lef``
    * - timing
-     - ``mce_top_<corner>.lib`` for SS and FF
-     - ``mce_site_<corner>.lib`` for SS and FF
+     - ``mce_top_<corner>.lib`` for slow and fast
+     - ``mce_site_<corner>.lib`` for slow, typical and fast
    * - netlist
      - ``mce_top.v`` (partitions as instances)
      - ``mce_site.v``
    * - parasitics
-     - ``mce_top_<corner>.spef``
-     - ``mce_site_<corner>.spef``
+     - ``mce_top.spef``
+     - ``mce_site.spef``
    * - constraints
-     - ``mce_top.func.sdc``, ``mce_top.shift.sdc``
-     - ``mce_site.func.sdc``, ``mce_site.shift.sdc``
+     - ``constraints/mce_top.func.sdc``, ``constraints/mce_top.shift.sdc``
+     - ``constraints/mce_site.func.sdc``, ``constraints/mce_site.shift.sdc``
+
+Each Liberty view is written in an OpenROAD session of its own, from
+constraints without the clock ports' driving cell, so that the fast view
+carries the fast clock-to-output times. The SPEF files come from the flow's
+single extraction and serve every corner. The mode files source the
+electrical, crossing and reset files beside them from the project root, and
+the sign-off command's ``sdc.tcl`` for the mean-arrival reference.
 
 The SRAM and register file views of the platform exist at the typical corner
 only, so every timing view that contains them is an estimate at SS and FF.
