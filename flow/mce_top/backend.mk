@@ -1,22 +1,28 @@
 # mce_top: clock tree, routing and final stages
 
 # clock tree
-# As in the partition, the covariance SRAMs' clock pins come off their nets
-# before the tree is built and hang on the register tree after it, and the
-# hook reads the constraints again and repairs at both corners. The
-# partitions stay on the tree builder's macro tree, which allows for the
-# insertion delay that their views give.
-export PRE_CTS_TCL = $(PROJECT)/flow/scripts/cts_pre.tcl
-export POST_CTS_TCL = $(PROJECT)/flow/scripts/cts_post.tcl
+# core_clk reaches the partitions through an H-tree of our own, and the
+# top's registers through the tree builder's tree below a root that is
+# delayed into the partitions' arrival window (top_cts_pre.tcl and
+# top_cts_post.tcl). The covariance SRAMs' clock pins come off their nets
+# before the tree and hang on the register tree after it, and the hook reads
+# the constraints again and repairs at both corners, as in the partition.
+export PRE_CTS_TCL = $(PROJECT)/flow/scripts/top_cts_pre.tcl
+export POST_CTS_TCL = $(PROJECT)/flow/scripts/top_cts_post.tcl
 export REGISTER_TREE_MACROS = fakeram7_64x256
 export FLOW_SDC_FILE = $(PROJECT)/constraints/mce_top.flow.sdc
 export SHIFT_SDC_FILE = $(PROJECT)/constraints/mce_top.shift.sdc
 export SKIP_CTS_REPAIR_TIMING = 1
 export REPAIR_MAX_FANOUT = 32
 export HOLD_SLACK_MARGIN = 20
-export SHIFT_HOLD_SLACK_MARGIN = 30
+
+# The partition's shift margin of 30 ps put another buffer on thousands of
+# scan hops here, and the shift session's buffers then no longer fitted
+# around the lanes (DPL-0036).
+export SHIFT_HOLD_SLACK_MARGIN = 20
 
 # routing
+export PRE_GLOBAL_ROUTE_TCL = $(PROJECT)/flow/scripts/top_grt_pre.tcl
 export PRE_DETAIL_ROUTE_TCL = $(PROJECT)/flow/scripts/route_pre_detail.tcl
 
 # final report and GDS

@@ -55,13 +55,29 @@ foreach partition $partitions index {0 1 2 3} {
   place_macro -macro_name [$partition getName] -location $location -orientation R0 -exact
 }
 
+# channels
+# The placer filled the centre channel with the egress logic, whose nets could
+# then leave only horizontally over the partitions, where no horizontal layer
+# is free, and global routing overflowed there and at the channel's mouth.
+# Soft blockages keep the placer out of the channels and still let repair put
+# buffers on the wires that run down them.
+foreach left [lrange $partitions 0 2] right [lrange $partitions 1 3] {
+  set blockage [odb::dbBlockage_create $block [[$left getBBox] xMax] [[$left getBBox] yMin] \
+    [[$right getBBox] xMin] [[$left getBBox] yMax]]
+  $blockage setSoft
+}
+
 # covariance SRAMs
 # Two groups of three along the north edge, group g holding lane g's entries
 # in SRAMs 3g to 3g+2, centred over partitions 0-1 and 2-3 so that the
 # aligner, grid reader and egress keep the middle above the egress channel.
-# The pins are on the left edge, so the first SRAM of a group is mirrored and
-# faces the second across the lane; the third stands east of the second
-# with a routing channel for its own pins.
+# The pins are on the left edge, so the first SRAM of a group faces the
+# second across the lane, and the third stands beyond the second with a
+# routing channel for its own pins. The west group is the east group's
+# mirror image, so that both lanes and their first SRAMs stand next to the
+# middle: with the same order in both, the west group's read data crossed
+# two SRAMs on its way to the egress mux, and global routing overflowed over
+# them.
 set srams [instances_of fakeram7_64x256]
 if {[llength $srams] != 6} {
   error "expected six fakeram7_64x256 covariance SRAMs, found [llength $srams]"
@@ -76,7 +92,13 @@ foreach group {0 1} {
   set first [expr {$centre - $group_width / 2}]
   set second [expr {$first + $sram_width + $lane_gap}]
   set third [expr {$second + $sram_width + $pin_gap}]
-  foreach member {0 1 2} x [list $first $second $third] orientation {MY R0 R0} {
+  set xs [list $first $second $third]
+  set orientations {MY R0 R0}
+  if {$group == 0} {
+    set xs [lmap x $xs {expr {2 * $centre - $x - $sram_width}}]
+    set orientations {R0 MY MY}
+  }
+  foreach member {0 1 2} x $xs orientation $orientations {
     set sram [lindex $srams [expr {3 * $group + $member}]]
     set location [track_aligned_location $sram $x $sram_bottom $orientation]
     place_macro -macro_name [$sram getName] -location $location -orientation $orientation -exact

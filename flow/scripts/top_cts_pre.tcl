@@ -1,0 +1,207 @@
+# mce_top before the clock tree: the core_clk H-tree and the register tree's root
+
+# wire model and the covariance SRAMs' clock pins, as in the partition
+source [file join [file dirname [info script]] cts_pre.tcl]
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# Puts an instance on the row under y, with x on the row's site grid and
+# clear of fixed cells such as taps. Placed cells that it covers are moved by
+# the next legalisation.
+proc place_on_row {inst x y} {
+  set block [ord::get_db_block]
+  set master [$inst getMaster]
+  set width [$master getWidth]
+  set row ""
+  foreach candidate [$block getRows] {
+    set box [$candidate getBBox]
+    if {$y >= [$box yMin] && $y < [$box yMax] && $x >= [$box xMin] && $x + $width <= [$box xMax]} {
+      set row $candidate
+      break
+    }
+  }
+  if {$row eq ""} {
+    error "top_cts_pre: no row under ([expr {$x / 1000.0}], [expr {$y / 1000.0}]) for [$inst getName]"
+  }
+  set box [$row getBBox]
+  set site [[$row getSite] getWidth]
+  set start [expr {[$box xMin] + round(double($x - [$box xMin]) / $site) * $site}]
+  foreach step {0 1 -1 2 -2 3 -3 4 -4 5 -5 6 -6 7 -7 8 -8 9 -9 10 -10} {
+    set left [expr {$start + $step * $site}]
+    set right [expr {$left + $width}]
+    set free 1
+    foreach other [$block getInsts] {
+      if {[$other getPlacementStatus] ni {FIRM LOCKED FIXED COVER} || $other eq $inst} {
+        continue
+      }
+      set other_box [$other getBBox]
+      if {[$other_box xMin] < $right && [$other_box xMax] > $left &&
+          [$other_box yMin] < [$box yMax] && [$other_box yMax] > [$box yMin]} {
+        set free 0
+        break
+      }
+    }
+    if {$free} {
+      $inst setOrient [$row getOrient]
+      $inst setLocation $left [$box yMin]
+      $inst setPlacementStatus FIRM
+      return
+    }
+  }
+  error "top_cts_pre: no free sites near [$inst getName]"
+}
+
+proc add_buffer {name master_name input_net output_net x y} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $master_name]
+  set inst [odb::dbInst_create $block $master $name]
+  [$inst findITerm A] connect $input_net
+  [$inst findITerm Y] connect $output_net
+  place_on_row $inst $x $y
+  return $inst
+}
+
+proc new_clock_net {name} {
+  set net [odb::dbNet_create [ord::get_db_block] $name]
+  $net setSigType CLOCK
+  return $net
+}
+
+# partitions' clock pins
+set partition_pins {}
+foreach index {0 1 2 3} {
+  set iterm [[$block findInst u_site$index] findITerm core_clk]
+  lappend partition_pins $iterm
+}
+set core_clock [[lindex $partition_pins 0] getNet]
+foreach iterm $partition_pins {
+  if {[$iterm getNet] ne $core_clock} {
+    error "top_cts_pre: the partitions' core_clk pins are not on one net"
+  }
+}
+set pin_xs {}
+foreach iterm $partition_pins {
+  lassign [$iterm getAvgXY] found x y
+  lappend pin_xs $x
+  set pin_y $y
+}
+
+# H-tree
+# The trunk runs 8 um above the partitions, with its root midway between the
+# two branch buffers and each branch buffer midway between its two
+# partitions' pins, so both levels see equal wire on either side. A tap
+# buffer just above each pin gives the partition a sharp edge, where the
+# branch wire alone left a slew of 110 ps. The H-tree is SLVT: at RVT it
+# reached the pins 241 ps after the port, and its cells hardly count in the
+# SLVT share.
+set trunk_y [expr {$pin_y + round(8.0 * $dbu)}]
+set tap_y [expr {$pin_y + round(2.6 * $dbu)}]
+set west_x [expr {([lindex $pin_xs 0] + [lindex $pin_xs 1]) / 2}]
+set east_x [expr {([lindex $pin_xs 2] + [lindex $pin_xs 3]) / 2}]
+set root_x [expr {($west_x + $east_x) / 2}]
+set trunk [new_clock_net core_clk_htree_trunk]
+set west [new_clock_net core_clk_htree_west]
+set east [new_clock_net core_clk_htree_east]
+add_buffer core_clk_htree_root BUFx24_ASAP7_75t_SL $core_clock $trunk $root_x $trunk_y
+add_buffer core_clk_htree_west BUFx16f_ASAP7_75t_SL $trunk $west $west_x $trunk_y
+add_buffer core_clk_htree_east BUFx16f_ASAP7_75t_SL $trunk $east $east_x $trunk_y
+foreach iterm $partition_pins x $pin_xs index {0 1 2 3} branch [list $west $west $east $east] {
+  set tap [new_clock_net core_clk_htree_tap$index]
+  $iterm disconnect
+  $iterm connect $tap
+  set master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_SL]
+  add_buffer core_clk_htree_tap$index BUFx12f_ASAP7_75t_SL $branch $tap \
+    [expr {$x - [$master getWidth] / 2}] $tap_y
+}
+
+# The placer leaves the scan mux by the port, from where its AO21x1 took
+# 90 ps to drive the wire down to the root. It stands beside the root
+# instead, larger and in SLVT, and the port's own driver takes the wire.
+set mux [[$core_clock getFirstOutput] getInst]
+$mux swapMaster [[ord::get_db] findMaster AO21x2_ASAP7_75t_SL]
+place_on_row $mux [expr {$root_x - round(2.0 * $dbu)}] [expr {$trunk_y + round(2.0 * $dbu)}]
+puts [format "top_cts_pre: H-tree root at (%.2f, %.2f), branches at x %.2f and %.2f, pins at x %s" \
+  [expr {double($root_x) / $dbu}] [expr {double($trunk_y) / $dbu}] [expr {double($west_x) / $dbu}] \
+  [expr {double($east_x) / $dbu}] [join [lmap x $pin_xs {format %.2f [expr {double($x) / $dbu}]}] " "]]
+
+# site clocks
+# buffer_ports leaves clock inputs alone, so each site_clk gets its port
+# buffer here, in the strip straight above its pin.
+foreach index {0 1 2 3} {
+  set bterm [$block findBTerm site_clk$index]
+  set port_net [$bterm getNet]
+  set site_net [new_clock_net site_clk${index}_buffered]
+  set iterm [[$block findInst u_site$index] findITerm site_clk]
+  $iterm disconnect
+  $iterm connect $site_net
+  lassign [$bterm getFirstPinLocation] found x y
+  add_buffer site_clk${index}_port_buffer BUFx4_ASAP7_75t_R $port_net $site_net $x [expr {$y + round(1.0 * $dbu)}]
+}
+
+# register trees
+# The top's registers are split into four regions at the branch buffers and
+# the root, each on a root buffer beside its partition's tap, fed from the
+# tap's net. The tree builder grows a tree in each region, and
+# top_cts_post.tcl then delays each root until its registers meet the
+# partitions' arrival window. One tree over the whole band put a branch
+# buffer 90 um from the lanes between the SRAMs, which came 90 ps late.
+set bounds [list $west_x $root_x $east_x]
+set register_nets {}
+foreach index {0 1 2 3} x $pin_xs {
+  set tap [[$block findInst core_clk_htree_tap$index] findITerm Y]
+  set net [new_clock_net core_clk_registers$index]
+  add_buffer core_clk_register_root$index BUFx4_ASAP7_75t_R [$tap getNet] $net \
+    [expr {$x + round(2.0 * $dbu)}] $tap_y
+  lappend register_nets $net
+}
+set moved {0 0 0 0}
+foreach iterm [$core_clock getITerms] {
+  set inst [$iterm getInst]
+  if {[$iterm getIoType] ne "INPUT" || [$inst getName] eq "core_clk_htree_root"} {
+    continue
+  }
+  lassign [$inst getLocation] x y
+  set region 0
+  foreach bound $bounds {
+    if {$x >= $bound} {
+      incr region
+    }
+  }
+  $iterm disconnect
+  $iterm connect [lindex $register_nets $region]
+  lset moved $region [expr {[lindex $moved $region] + 1}]
+}
+puts "top_cts_pre: core_clk sinks moved to the four register trees: $moved"
+
+# The tree builder builds only the listed nets, so the H-tree stays as it is,
+# each site_clk keeps its port buffer alone, and hclk gets a tree of its own.
+# The port may have a buffer ahead of the hclk mux.
+set host_clock ""
+set net [[$block findBTerm hclk] getNet]
+while {$host_clock eq "" && $net ne "NULL"} {
+  set next "NULL"
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] ne "INPUT"} {
+      continue
+    }
+    set output [[$iterm getInst] findITerm Y]
+    if {$output eq "NULL" || [$output getNet] eq "NULL"} {
+      continue
+    }
+    if {[string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+      set next [$output getNet]
+    } else {
+      set host_clock [[$output getNet] getName]
+    }
+  }
+  set net $next
+}
+if {$host_clock eq ""} {
+  error "top_cts_pre: found no net behind the hclk port"
+}
+set ::host_clock_net $host_clock
+# LVT buffers took the register trees from about 440 to 310 ps.
+set ::env(CTS_ARGS) [list -sink_clustering_enable -repair_clock_nets -buf_list BUFx12f_ASAP7_75t_L \
+  -clk_nets [concat [lmap net $register_nets {$net getName}] $host_clock]]
+puts "top_cts_pre: clock_tree_synthesis $::env(CTS_ARGS)"
