@@ -472,6 +472,13 @@ grid reader, register master, AHB bridge and egress formatter in the centre abov
 egress channel. The grid capture registers sit on the band's south side just
 above each partition. The die is 436.6 x 227.9 um.
 
+Soft placement blockages cover the three channels. Without them the placer
+filled the centre channel with egress logic, whose nets could only leave
+sideways over the partitions, where no horizontal layer is free. The west
+SRAM group is the east group's mirror image, so that both lanes and their
+first SRAMs stand next to the middle and no read data crosses another SRAM
+on its way to the egress mux.
+
 Clock structure
 ---------------
 
@@ -485,6 +492,17 @@ registers are balanced into the partitions' arrival window, within 20 ps of
 its mean, and every ``core_clk`` register is reached by 580 ps from the port.
 The SRAM clock pins are taken off the macro tree and hung on the register
 tree after clock tree synthesis.
+
+In the top, the H-tree's root, two branch buffers and a tap buffer above
+each partition's ``core_clk`` pin are placed by our own script, in SLVT,
+with the scan clock mux beside the root. The top's registers hang on four
+trees, one below each tap, each delayed by buffers ahead of its root until
+its mean arrival meets the partitions' mean. The covariance SRAMs are
+clocked about 90 ps ahead of their registers. Their inputs have over
+360 ps of setup slack, and at the registers' arrival hold repair needed
+about 8,700 buffers that no longer fitted beside the lanes. The ``hclk``
+tree is delayed to ``core_clk``'s mean for the same reason, since both
+clocks become ``scan_clk`` in shift.
 
 Each ``site_clk`` enters at the south edge under its partition and has only a
 port buffer in the top. Its tree in the partition keeps to 80 ps of skew and
