@@ -162,7 +162,8 @@ $(STAMPS)/%.md5: FORCE
 	@md5sum $(STAMP_INPUTS_$*) > $@.new
 	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; fi
 
-# stage inputs per level: (level, RTL folder, views that the level reads)
+# stage inputs per level: (level, RTL folder, views that the level reads, and
+# the level's own hooks at the tree, global route and final stages)
 define stamp_inputs
 STAMP_INPUTS_$(1).synth = $(sort $(wildcard rtl/lib/*.sv rtl/$(2)/*.sv)) $(sort $(wildcard constraints/$(1).*.sdc)) \
 	constraints/mce_electrical.sdc flow/$(1)/config.mk flow/scripts/scan_replace.tcl $(3)
@@ -170,10 +171,10 @@ STAMP_INPUTS_$(1).floorplan = flow/pins/$(1).pins flow/scripts/floorplan_$(2).tc
 	flow/scripts/macro_tracks.tcl flow/scripts/pdn_$(2).tcl
 STAMP_INPUTS_$(1).place = flow/scripts/post_global_place.tcl flow/scripts/scan_stitch.tcl
 STAMP_INPUTS_$(1).cts = flow/$(1)/backend.mk flow/scripts/cts_pre.tcl flow/scripts/cts_post.tcl \
-	flow/scripts/cts_shift_hold.tcl
-STAMP_INPUTS_$(1).global-route = flow/$(1)/backend.mk
+	flow/scripts/cts_shift_hold.tcl $(4)
+STAMP_INPUTS_$(1).global-route = flow/$(1)/backend.mk $(5)
 STAMP_INPUTS_$(1).route = flow/$(1)/backend.mk flow/scripts/route_pre_detail.tcl
-STAMP_INPUTS_$(1).final = flow/$(1)/backend.mk flow/scripts/final_corners.tcl flow/scripts/final_pre_report.tcl
+STAMP_INPUTS_$(1).final = flow/$(1)/backend.mk flow/scripts/final_corners.tcl $(6)
 $(STAMPS)/$(1).synth.md5: $(firstword $(3))
 endef
 
@@ -182,7 +183,8 @@ $(eval $(call stamp_inputs,mce_site,site))
 # the placed abstract instead: SITE_VIEWS_READY=$(BUILD)/mce_site/mce_site.lef.
 SITE_VIEWS_READY ?= $(BUILD)/mce_site/views.done
 $(eval $(call stamp_inputs,mce_top,top,$(SITE_VIEWS_READY) $(addprefix $(BUILD)/mce_site/,mce_site.lef \
-	mce_site_slow.lib mce_site_fast.lib)))
+	mce_site_slow.lib mce_site_fast.lib),$(addprefix flow/scripts/,top_cts_pre.tcl top_cts_post.tcl \
+	top_clock_figures.tcl),flow/scripts/top_grt_pre.tcl,flow/scripts/final_pre_report.tcl))
 
 $(eval $(call level_rules,mce_site,site))
 $(eval $(call level_rules,mce_top,top,$(BUILD)/mce_site/mce_site.lef,$(BUILD)/mce_site/views.done))
@@ -331,5 +333,8 @@ pictures:
 	for view in routing clocks; do \
 		klayout -zz -r scripts/shrink_picture.py -rd target=doc/images/mce_site_$$view.png -rd width=340 \
 			-rd source=$(call work,mce_site)/reports/asap7/mce_site/base/final_$$view.webp.png \
+			|| exit 1; \
+		klayout -zz -r scripts/shrink_picture.py -rd target=doc/images/mce_top_$$view.png -rd width=800 \
+			-rd source=$(call work,mce_top)/reports/asap7/mce_top/base/final_$$view.webp.png \
 			|| exit 1; \
 	done
