@@ -118,6 +118,15 @@ estimates. Hold is at FF.
      - 0
      - not run
      - 41,355 cells, 53.5%
+   * - r10
+     - ``mce_top``
+     - GDS, whole sign-off failed
+     - -118.2 (estimate)
+     - -20,020
+     - -7.1
+     - 0
+     - 0
+     - 30,681 cells, 78.6% with the partitions
 
 The function checks (r04) have their own record: 100% of lines and
 branches at both levels, 100% of mutants caught. The RTL is frozen at the
