@@ -125,7 +125,9 @@ The project's own reports on the final databases:
    scan_shift: PASS, 24 chains, 20934 flops, 1471 shift cycles
 
 Flat timing reads the top's shift hold 28 ps worse than the top's own run,
-which sees the partitions only through their views.
+which sees the partitions only through their views. The reports' self-test
+(``make check-selftest-final``) caught all six bad copies made from the
+two final databases.
 
 The partitions' load then went into the bump file (39.4 mW each, from the
 partition's recorded run), and the partition's sign-off run was repeated
