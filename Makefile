@@ -106,6 +106,7 @@ $(BUILD)/$(1)/4_cts.odb: $(BUILD)/$(1)/3_place.odb $(STAMPS)/$(1).cts.md5
 		run RUN_SCRIPT=$(CURDIR)/flow/scripts/cts_shift_hold.tcl > /dev/null
 	cp $(call results,$(1))/4_2_shift_hold.odb $(call results,$(1))/4_cts.odb
 	grep '^cts_shift_hold:' $(call work,$(1))/logs/asap7/$(1)/base/4_2_shift_hold.log
+	cp $(call work,$(1))/reports/asap7/$(1)/base/scan_chains.rpt $(BUILD)/$(1)/scan_chains.rpt
 	cp $(call results,$(1))/4_cts.odb $$@
 
 # Global routing stops on overflow, and leaves 5_1_grt-failed.odb to look at.
@@ -171,7 +172,7 @@ STAMP_INPUTS_$(1).floorplan = flow/pins/$(1).pins flow/scripts/floorplan_$(2).tc
 	flow/scripts/macro_tracks.tcl flow/scripts/pdn_$(2).tcl
 STAMP_INPUTS_$(1).place = flow/scripts/post_global_place.tcl flow/scripts/scan_stitch.tcl
 STAMP_INPUTS_$(1).cts = flow/$(1)/backend.mk flow/scripts/cts_pre.tcl flow/scripts/cts_post.tcl \
-	flow/scripts/cts_shift_hold.tcl $(4)
+	flow/scripts/cts_shift_hold.tcl flow/scripts/scan_restitch.tcl flow/scripts/scan_stitch.tcl $(4)
 STAMP_INPUTS_$(1).global-route = flow/$(1)/backend.mk $(5)
 STAMP_INPUTS_$(1).route = flow/$(1)/backend.mk flow/scripts/route_pre_detail.tcl
 STAMP_INPUTS_$(1).final = flow/$(1)/backend.mk flow/scripts/final_corners.tcl $(6)

@@ -26,18 +26,25 @@ Levels
    * - level
      - module
      - instances
-     - planned cells
+     - synthesized cells
      - routing layers
    * - site partition
      - ``mce_site``
      - 4 (``u_site0`` to ``u_site3``)
-     - 25,000
+     - about 37,600
      - M1 to M5
    * - top
      - ``mce_top``
      - 1
-     - 18,000 (27,459 at first synthesis, two lanes)
+     - about 26,900 at two lanes
      - M1 to M7
+
+The early estimate of 25,000 cells a partition and 18,000 for the top left
+out what the full design needs: the pipelined rotators and PRB averagers
+in the partition, and in the top the egress path and covariance store,
+which do not scale with ``LANES``. The figures above are those of the full
+design at synthesis, about 177,300 cells for the block with its four
+partitions.
 
 Each partition is hardened once and placed four times without mirroring.
 The top holds the configuration port, the aligner, the grid reader, the MAC
@@ -88,6 +95,14 @@ clocked by ``scan_clk`` through a clock mux: the ``core_clk`` and ``hclk``
 muxes sit in the top next to their ports, and each partition has one
 ``site_clk`` mux. The mux select is ``scan_mode``, held by case analysis in
 both modes. A scan chain never mixes clock domains.
+
+The top sees each partition through its Liberty view, which is written from
+the functional constraints, and the sign-off command reads one view of a
+hardened block for every mode. The top's shift constraints therefore put
+``scan_clk`` on the partitions' ``site_clk`` ports, while in the layout the
+site registers take ``scan_clk`` through the partition's own clock mux. The
+check of these paths in ``shift`` is flat timing, which reads both final
+netlists with their parasitics and must pass in both modes at both corners.
 
 Data flow
 ---------
@@ -182,9 +197,9 @@ Top
 
 ``LANES`` sets the top's size and may be 2, 3 or 4. The first synthesis of
 the top gave 29,518 cells at three lanes and 27,459 at two, so the top is
-built with two lanes, the count nearest the planned 18,000. The egress path
-and the covariance store do not scale with ``LANES`` and hold most of the
-difference from the plan. Lane ``l`` owns covariance entries
+built with two lanes, the smaller of the two. The egress path and the
+covariance store do not scale with ``LANES`` and hold most of the top's
+cells. Lane ``l`` owns covariance entries
 ``l*36/LANES`` to ``(l+1)*36/LANES - 1``. For every subcarrier each lane
 steps through its entries one per cycle, so a PRB takes 12 x 36 / LANES
 cycles and a symbol 768 x 36 / LANES, which is 13,824 cycles at two lanes

@@ -15,9 +15,11 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export REPAIR_MAX_FANOUT = 32
 export HOLD_SLACK_MARGIN = 20
 
-# Shift hold lost 16 ps between the tree and the final extraction, where no
-# later stage repairs it.
-export SHIFT_HOLD_SLACK_MARGIN = 30
+# The chains follow the clock leaves once the tree is built (scan_restitch.tcl
+# in cts_post.tcl), so a scan hop's hold no longer rests on the skew between
+# two leaves. Shift then keeps the functional margin, which the hops meet
+# already: a margin of 30 ps put a buffer on 3,286 hops.
+export SHIFT_HOLD_SLACK_MARGIN = 20
 
 # routing
 export PRE_DETAIL_ROUTE_TCL = $(PROJECT)/flow/scripts/route_pre_detail.tcl

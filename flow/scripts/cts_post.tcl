@@ -1,4 +1,7 @@
-# After the clock tree: macro clock pins, the constraints again, and repair
+# After the clock tree: scan order, macro clock pins, the constraints again,
+# and repair
+
+source [file join [file dirname [info script]] scan_restitch.tcl]
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
