@@ -1,19 +1,25 @@
 Makassar-CE integration notes
 =============================
 
-Makassar-CE is delivered as one hardened block, ``mce_top``, which contains
-four copies of the hardened site partition ``mce_site``. The chip carries 16
-slices side by side, each abutting the uplink cluster on its south edge. This
-note lists what the chip team needs to place, connect, constrain and bring up
-a slice. Ports and registers are specified in the interface specification,
-and the arithmetic and floorplan in the specification.
+Makassar-CE is delivered as one hardened block, ``mce_top``, 436.644 x
+227.88 um, which contains four copies of the hardened site partition
+``mce_site`` in a row along its south edge. The chip carries 16 slices side
+by side, each abutting the uplink cluster on its south edge. The block
+routes on M1 to M7, carries its supply mesh on M8 and M9, and its abstract
+blocks every layer from M1 to M9, so no chip wire may cross it. Ports,
+registers and protocols are specified in the interface specification, and
+the arithmetic, floorplan and clock structure in the specification.
+
+The figures below come from the routed partition of run r08 and the routed
+top of run r10. Every table names its run, and the closing run will replace
+them. ``mce_top`` is not signed off yet (see Open items).
 
 Views
 -----
 
 ``make views`` collects the hand-off views of both levels into
 ``build/views`` once both are routed (``make mce_top-final`` builds the
-partition first).
+partition and its views first, since the top is built on them).
 
 .. list-table::
    :header-rows: 1
@@ -21,61 +27,249 @@ partition first).
    * - view
      - ``mce_top``
      - ``mce_site``
+     - how it is built
    * - layout
-     - ``mce_top.gds`` (partitions merged)
+     - ``mce_top.gds``
      - ``mce_site.gds``
+     - the flow's final stage, with the partitions' GDS merged into the
+       top's
    * - abstract
      - ``mce_top.lef``
      - ``mce_site.lef``
+     - ``write_abstract_lef -bloat_occupied_layers`` on the routed database
    * - timing
-     - ``mce_top_<corner>.lib`` for slow and fast
-     - ``mce_site_<corner>.lib`` for slow, typical and fast
+     - ``mce_top_slow.lib``, ``mce_top_fast.lib``
+     - ``mce_site_slow.lib``, ``mce_site_typical.lib``,
+       ``mce_site_fast.lib``
+     - ``write_timing_model``, one OpenROAD session for each corner
    * - netlist
-     - ``mce_top.v`` (partitions as instances)
+     - ``mce_top.v``
      - ``mce_site.v``
+     - the final netlist, in which the top holds the partitions as
+       instances of ``mce_site``
    * - parasitics
      - ``mce_top.spef``
      - ``mce_site.spef``
+     - the final stage's extraction
    * - constraints
-     - ``constraints/mce_top.func.sdc``, ``constraints/mce_top.shift.sdc``
-     - ``constraints/mce_site.func.sdc``, ``constraints/mce_site.shift.sdc``
+     - ``mce_top.func.sdc``, ``mce_top.shift.sdc``
+     - ``mce_site.func.sdc``, ``mce_site.shift.sdc``
+     - copied from ``constraints/``, with the files that they source
 
-Each Liberty view is written in an OpenROAD session of its own, from
-constraints without the clock ports' driving cell, so that the fast view
-carries the fast clock-to-output times. The SPEF files come from the flow's
-single extraction and serve every corner. The mode files source the
-electrical, crossing and reset files beside them from the project root, and
-the sign-off command's ``sdc.tcl`` for the mean-arrival reference.
+Each Liberty view is written in its own session because, with several
+corners loaded, the fast view got the slow corner's clock-to-output times.
+The constraints are read without the ports' driving cell, because
+``write_timing_model`` would otherwise count it into every arc. The top is
+closed at SS and FF only, so it has no typical view.
 
-The SRAM and register file views of the platform exist at the typical corner
-only, so every timing view that contains them is an estimate at SS and FF.
+ASAP7 has one set of extraction rules, so each level has one SPEF, which
+serves every corner. ``mce_top.spef`` covers the top's own nets. A flat
+analysis reads ``mce_site.spef`` into each instance as well
+(``read_spef -path u_site0`` and so on), as ``scripts/flat_timing.tcl`` does.
+
+The mode files source ``mce_electrical.sdc`` and the crossing and reset
+files by their paths from the project root (``constraints/...``), so they
+are read from the folder that holds ``constraints/``. They also source the
+sign-off command's ``sdc.tcl``
+(``/opt/signoff/sdc.tcl``), which provides ``at_mean_arrival`` for the port
+budgets. A chip flow without that file must replace each
+``at_mean_arrival`` reference by a reference pin or a latency of its own
+(see Port budgets). The ``*.flow.sdc`` files are the flow's own, with the
+test inputs left free, and are not meant for sign-off.
+
+The views of both levels exist for runs r08 and r10. ``make views``
+itself, which only copies them into one folder, has not been run yet.
 
 Pins
 ----
 
-The south pin order is frozen and comes from ``flow/pins/mce_top.pins``:
-site 0, site 1, the egress stream in the centre channel, site 2 and site 3,
-west to east. Each site group holds its 84 stream pins with ``site_clkP``
-and ``site_rstP_n`` in the middle of the group. The 155 egress pins use M5
-and M7. ``core_clk``, the AHB-Lite port and the test port are on the north
-edge, with ``core_clk`` at the centre.
+The south pin order is frozen from the uplink cluster's pin list and is
+written in ``flow/pins/mce_top.pins``, west to east: site 0, site 1, the
+egress stream in the centre channel, site 2 and site 3. Within a site group
+``site_clkP`` has 42 pins on each side, and ``site_rstP_n`` ends the group.
+The north edge holds the configuration port, the core clock and reset, and
+the test port, in a run of 27 um at its centre. Every pin is on M5 except
+half of the egress pins, which alternate between M5 and M7. The positions
+are those of the r10 abstract, in um from the block's south-west corner.
 
-Clocks and resets
------------------
+.. list-table::
+   :header-rows: 1
 
-``core_clk`` must reach the slice's port at the same insertion delay as the
-neighbouring slices and the equalizer, about 600 ps before the registers
-inside, because the port budgets count from the mean clock arrival at the
-block's registers. The site clocks are independent lane clocks and need no
-relation to each other or to ``core_clk``.
+   * - edge
+     - pins, west to east
+     - count
+     - x (um)
+   * - south
+     - ``s0_axis_tdata[0:41]``, ``site_clk0``, ``s0_axis_tdata[42:63]``,
+       ``s0_axis_tuser[0:15]``, ``s0_axis_tvalid``, ``s0_axis_tlast``,
+       ``s0_axis_tready``, ``site_rst0_n``
+     - 85
+     - 30.05 to 70.39 (``site_clk0`` at 50.22)
+   * - south
+     - the same for site 1
+     - 85
+     - 142.03 to 182.38 (``site_clk1`` at 162.20)
+   * - south
+     - ``m_axis_tdata[0:127]``, ``m_axis_tuser[0:23]``, ``m_axis_tvalid``,
+       ``m_axis_tlast``, ``m_axis_tready``
+     - 155
+     - 212.59 to 223.70
+   * - south
+     - the same as site 0 for site 2
+     - 85
+     - 254.02 to 294.36 (``site_clk2`` at 274.19)
+   * - south
+     - the same as site 0 for site 3
+     - 85
+     - 366.00 to 406.34 (``site_clk3`` at 386.17)
+   * - north
+     - ``ahb_hrdata[0:31]``, ``ahb_hresp``, ``ahb_hreadyout``,
+       ``ahb_hready``, ``ahb_hwdata[0:31]``, ``ahb_hsize[0:2]``,
+       ``ahb_hwrite``, ``ahb_htrans[0:1]``, ``ahb_haddr[0:11]``,
+       ``ahb_hsel``, ``hreset_n``, ``hclk``
+     - 88
+     - 201.22 to 217.94
+   * - north
+     - ``core_rst_n``, ``core_clk``
+     - 2
+     - 218.11 to 218.33 (``core_clk`` at 218.32)
+   * - north
+     - ``scan_clk``, ``scan_mode``, ``scan_en``, ``scan_in[0:23]``,
+       ``scan_out[0:23]``
+     - 51
+     - 218.50 to 228.12
 
-Every reset is active low and asserted asynchronously. The minimum lengths
-are 32 ``core_clk`` cycles for ``core_rst_n``, 16 ``site_clkP`` cycles for
-``site_rstP_n`` and 4 ``hclk`` cycles for ``hreset_n``, with the clocks
-running. The AHB fabric must keep ``ahb_htrans`` idle for two ``hclk``
-cycles after ``hreset_n`` rises. Accesses get an ERROR response until the
-core domain is out of reset, so software can poll ``ID`` until it reads
-0x4D434531.
+The ports are timed with a ``BUFx4_ASAP7_75t_R`` driving each input and a
+5 fF load on each output.
+
+Clocks
+------
+
+Every clock is propagated. The table gives each clock's arrival at its
+registers' clock pins, counted from its port, from flat timing of the
+routed top with its four partitions (run r10 on the r08 partition). The
+mean is taken midway between early and late arrival, over every clock pin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - port
+     - reaches
+     - SS mean / latest (ps)
+     - FF mean / latest (ps)
+   * - ``core_clk``
+     - north
+     - 5,109 pins in the top and 3,665 in each partition
+     - 407.9 / 499.1
+     - 265.8 / 344.8
+   * - ``hclk``
+     - north
+     - 85 pins in the top
+     - 412.4 / 445.1
+     - 209.4 / 225.5
+   * - ``site_clkP``
+     - south, in site group P
+     - 327 pins in partition P
+     - 206.1 / 234.5
+     - 110.8 / 129.1
+
+The insertion delay of ``core_clk`` may be at most 600 ps from the port, so
+that the slice's registers match the neighbouring slices and the equalizer.
+Every slice is the same block, so slices stay matched as long as the chip
+feeds their ``core_clk`` ports with equal delay. The equalizer's registers
+must be balanced to this slice's mean, because the egress budget counts from
+it. Within the slice the partitions' registers see ``core_clk`` 421.0 to
+462.3 ps after the port at SS, and the top's own 353.4 to 499.1 ps, which is
+too wide (see Open items).
+
+The site clocks are independent lane clocks of 390.625 MHz +/-100 ppm. They
+need no relation to each other or to ``core_clk``, and each crosses into
+``core_clk`` only in its partition's elastic buffer. ``hclk`` is the fabric
+clock, 400 MHz, and crosses only in the configuration bridge. In ``shift``
+``scan_clk`` reaches the top's registers at a mean of 492.7 ps at SS and
+302.3 ps at FF (r10, sign-off figures).
+
+Port budgets
+------------
+
+Each budget is the part of a clock period that the chip may use outside the
+block. Every budget counts from the mean clock arrival at the block's own
+registers, not from the clock port, so that a budget at the egress stream
+means the same on both sides of the boundary (specification, section Clock
+structure). The constraints express this with ``at_mean_arrival``, which
+picks the register nearest the mean as the reference pin. Every port also has
+a minimum delay of 0 ps, so hold is checked with nothing outside.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - clock
+     - input / output budget (ps)
+     - counts from, at SS / FF (r10)
+   * - ``sP_axis_*`` (ingress)
+     - ``site_clkP``
+     - 1150 / 1150
+     - the ``site_clkP`` port
+   * - ``m_axis_*`` (egress)
+     - ``core_clk``
+     - 355 / 355
+     - the top's mean, 408.9 / 262.2 ps after the port
+   * - ``ahb_*``
+     - ``hclk``
+     - 1375 / 1375
+     - the top's mean, 412.4 / 209.4 ps after the port
+   * - ``scan_in``, ``scan_out`` in ``func``
+     - the chain's clock
+     - 440 / 440
+     - that clock's reference, as above
+   * - every port in ``shift``
+     - ``scan_clk``
+     - 3000 / 3000
+     - the top's mean, 492.7 / 302.3 ps after the port
+
+The top has no register on a site clock, because each site clock has only a
+port buffer in the top before its partition. The top's sign-off sees the
+partitions through their Liberty views, so there the ingress budget counts
+from the ``site_clkP`` port, and the partition's own tree is inside the
+view's arcs. The partition's own constraints give its ingress ports
+1200 ps, the top's 1150 ps plus the top's port buffers.
+
+Resets
+------
+
+Every reset is active low, asserted asynchronously and released through a
+two-stage synchronizer in its own domain, so it needs no timing relation to
+any clock. Inside the block the path from each reset port to its
+synchronizer is bounded to 600 ps and has no hold check. Each reset must be
+held for its minimum length with the clocks named in the table running
+(interface specification, section Resets).
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - minimum length
+     - clocks that must run
+   * - ``core_rst_n``
+     - 32 ``core_clk`` cycles
+     - all
+   * - ``site_rstP_n``
+     - 16 ``site_clkP`` cycles
+     - ``site_clkP`` and ``core_clk``
+   * - ``hreset_n``
+     - 4 ``hclk`` cycles
+     - ``hclk``
+
+Every ``core_clk`` register leaves reset on the fourth ``core_clk`` edge after
+``core_rst_n`` rises. The ``hclk`` domain leaves reset on the second ``hclk``
+edge after ``hreset_n`` rises, and the fabric must keep ``ahb_htrans`` idle
+until then. Accesses get the two-cycle ERROR response until the core
+domain's ready flag has reached ``hclk``, within eight ``hclk`` cycles after
+the core domain leaves reset, so software can poll ``ID`` until it reads
+0x4D434531. ``sP_axis_tready`` rises at the earliest about 14 ``site_clkP``
+cycles after a site reset ends.
 
 Bring-up
 --------
@@ -84,21 +278,155 @@ After reset every partition's configuration registers hold zero phase steps,
 a zero pilot seed and shifts of 8. Software writes each partition's
 ``PHASE_STEP``, ``SLOT_STEP``, ``SYM_STEP``, ``PILOT_SEED`` and ``SCALE``
 before the first symbol arrives, and ``ALIGN_TIMEOUT`` if a site may stop
-sending. Configuration changes take effect at the next symbol boundary of
-each partition, so they are made between symbols.
-
-Test
-----
-
-``scan_mode`` high selects ``scan_clk`` for every domain. The slice has 24
-chains: chains 0 to 15 run through the partitions, four each (three on the
-core clock and one on the site clock), and chains 16 to 23 through the top.
-Every chain starts and ends in one clock domain. ASAP7 scan flops have only
-an inverting output, so a chain inverts the shifted data once per flop.
+sending. A symbol is processed with the registers as they stand when its
+first beat leaves the elastic buffer, so changes are made between symbols.
 
 Power
 -----
 
-The block has one supply, VDD and VSS. The top's M8 and M9 mesh is fed from
-bumps at a 50 um pitch. The static drop budget is 0.5% inside each
-partition and 2.5% in the top.
+The block has one supply, ``VDD`` and ``VSS``. Each is a block pin of 18
+upright M9 straps, 1.6 um wide at a 25 um pitch over the whole height, the
+``VSS`` straps 3.2 um west of the ``VDD`` straps. The top's M8 and M9 mesh
+is fed from bumps 50 um apart on each rail, with the ``VSS`` array offset
+from the ``VDD`` array. Each pad is 16 um across and stands over a strap of
+its own net. The table gives the pad centres in um from the block's
+south-west corner.
+
+.. list-table::
+   :header-rows: 1
+
+   * - rail
+     - bumps
+     - x of the columns
+     - y of the rows
+   * - ``VDD``
+     - 40 (8 x 5)
+     - 33.3 to 383.3, every 50
+     - 13.9 to 213.9, every 50
+   * - ``VSS``
+     - 32 (8 x 4)
+     - 55.1 to 405.1, every 50
+     - 38.9 to 188.9, every 50
+
+The sign-off drop analysis feeds each bump at points 3 um apart along the
+M9 straps under its pad (``signoff/mce_top.power.toml``, written by
+``make power-sources``). A chip bump map that differs from this pattern
+needs the analysis run again.
+
+The power is the sign-off figure from the testbench's sustained workload
+(102,978 ns of traffic), recorded in ``runs/signoff.csv``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - power (mW)
+     - of which
+     - static drop, worst rail
+     - run
+   * - ``mce_site``, each
+     - 39.4
+     - macros 28.3, clock 5.0, registers 5.1, logic 1.0
+     - 0.40% (``VSS``) against 0.5%
+     - r08
+   * - ``mce_top``, whole slice
+     - 219.1
+     - four partitions 157.7, covariance SRAMs 42.9, the top's clock,
+       registers and logic 18.5
+     - 6.31% (``VSS``, 44.2 mV) against 2.5%
+     - r10
+
+The drop budget is 3% of the supply, shared as 0.5% inside each partition
+and 2.5% in the top.
+
+Test
+----
+
+``scan_mode`` high selects ``scan_clk`` for every domain, and ``scan_en``
+high shifts every chain by one flop on each rising ``scan_clk`` edge, at up
+to 100 MHz. The functional clocks can be stopped, and the scan shift
+simulation of the final netlists holds them low and leaves the resets
+unconnected. The slice has 24 chains (``scan_in[c]`` to ``scan_out[c]``)
+and 20,934 scan flops, and each chain stays in one clock domain. The lengths come from the chain reports of the
+flow's placement stage (``build/mce_site/scan_chains.rpt`` of run r08 and
+``build/mce_top/scan_chains.rpt`` of run r10).
+
+.. list-table::
+   :header-rows: 1
+
+   * - chains
+     - runs through
+     - domain in ``func``
+     - length (flops)
+     - ``scan_out`` returns the bit
+   * - 4P (P = 0 to 3)
+     - partition P, its chain 0
+     - ``core_clk``
+     - 1,214
+     - as shifted in
+   * - 4P+1, 4P+2
+     - partition P, its chains 1 and 2
+     - ``core_clk``
+     - 1,215
+     - inverted
+   * - 4P+3
+     - partition P, its chain 3
+     - ``site_clkP``
+     - 295
+     - inverted
+   * - 16, 17, 19, 21
+     - top
+     - ``core_clk``
+     - 728
+     - as shifted in
+   * - 18, 20, 22
+     - top
+     - ``core_clk``
+     - 729
+     - inverted
+   * - 23
+     - top
+     - ``hclk``
+     - 79
+     - inverted
+
+ASAP7 scan flops have only an inverting output, so a chain of L flops
+returns the bit shifted in L cycles earlier, inverted when L is odd. The
+longest chains set the shift time: 1,215 ``scan_clk`` cycles, 12.15 us at
+100 MHz, to load or unload a pattern. ``make scan-sim-final`` shifted
+1,471 cycles through all 24 chains of the r10 netlists and found every
+chain at its length and polarity.
+
+Estimates
+---------
+
+The platform's SRAM and register file views exist at the typical corner
+only. The flow and sign-off derate them by 10% at SS and FF, but every
+figure that rests on them is an estimate. That covers the timing of both
+levels and their Liberty views, some of whose arcs pass through the macros.
+The power and the drop are estimates as well, because they also rest on the
+macros' stated power (2.5 mW per 256x64 SRAM, 1.5 mW per register file and
+4 mW per 64x256 SRAM). The clock arrivals, the Gray pointer figures and the
+scan lengths rest on standard cells alone.
+
+Open items
+----------
+
+The top is routed to GDS and has run the whole sign-off, which ended
+``SIGNOFF OPEN`` with 24 checks passed (run r10). Every miss stands in
+``signoff/pending``. Those that an integrator sees are these:
+
+* Setup at SS misses by 118.2 ps inside the top and by 249.2 ps at the
+  egress outputs, and hold at FF by 7.1 ps, because the repair at global
+  route was left out.
+* The ``core_clk`` skew across the hierarchy is 145.6 ps at SS against
+  100 ps, and the port registers spread 44.7 ps from their mean against
+  44.4 ps.
+* The static drop in the top is 6.31% against 2.5%, so the mesh and the
+  bump pitch may still change.
+* Slew is over the 0.32 ns limit on 99 pins at SS, on nets that the left-out
+  repair would have buffered.
+* Sign-off's comparison of the top's netlist with the RTL over random cycles
+  finds 390 registers whose next state differs, not yet diagnosed. The
+  synthesized and final netlists are proved equivalent, and both pass the
+  testbench.
