@@ -34,6 +34,11 @@ hold = { scan_en = 0, scan_mode = 0 }
 stage = "layout"
 reason = "scan chains are stitched by the flow after synthesis"
 
+# Synthesis registers each lane's row and column selects ahead of the pair table.
+[[retimed]]
+registers = ["u_grid_reader.seq_entry"]
+reason = "Synthesis moves a copy of the grid reader's entry count through each lane's constant pair table, so the netlist holds registered row and column selects (g_lane[*].u_lane.row and column) that the RTL decodes combinationally from seq_entry."
+
 # The AHB slave reads bit 1 of htrans only.
 [[allow]]
 what = "unread_input"

@@ -373,6 +373,24 @@ module mce_tb;
     endcase
   endfunction
 
+  task automatic site_measure(input int p, input bit on);
+    case (p)
+      0: u_site0.measure(on);
+      1: u_site1.measure(on);
+      2: u_site2.measure(on);
+      default: u_site3.measure(on);
+    endcase
+  endtask
+
+  task automatic site_fill(input int p, output int accepted, output int stalled, output int longest);
+    case (p)
+      0: begin accepted = u_site0.accepted; stalled = u_site0.stalled_cycles; longest = u_site0.longest_stall; end
+      1: begin accepted = u_site1.accepted; stalled = u_site1.stalled_cycles; longest = u_site1.longest_stall; end
+      2: begin accepted = u_site2.accepted; stalled = u_site2.stalled_cycles; longest = u_site2.longest_stall; end
+      default: begin accepted = u_site3.accepted; stalled = u_site3.stalled_cycles; longest = u_site3.longest_stall; end
+    endcase
+  endtask
+
   // symbols that partition p will see in its range
   task automatic site_summary(input int p);
     case (p)
@@ -823,12 +841,51 @@ module mce_tb;
 
   // Required run: +100, -100, +50 and 0 ppm, a full symbol of skew, under 50,000 core cycles.
   task automatic run_ppm();
+    longint cycles;
     power_on();
     load_case(case_name);
     configure();
+    for (int p = 0; p < 4; p++)
+      site_measure(p, 1'b1);
     traffic(1'b0);
-    if (core_cycle >= 50000)
-      fail($sformatf("the ppm run took %0d core cycles, over 50,000", core_cycle));
+    cycles = core_cycle;
+    for (int p = 0; p < 4; p++)
+      site_measure(p, 1'b0);
+    if (cycles >= 50000)
+      fail($sformatf("the ppm run took %0d core cycles, over 50,000", cycles));
+    report_fill(cycles);
+  endtask
+
+  // The bench sees the elastic buffers only at their ports. A buffer is
+  // empty before the first beat and again once every accepted beat is in
+  // the grid, so its lowest fill is 0. tready falls when the site side
+  // counts 57 entries against the read pointer it has synchronized, so a
+  // stall longer than that crossing means the buffer holds exactly 57. This
+  // needs symbols longer than the buffer, so that the header FIFO never
+  // fills.
+  localparam int BUFFER_ENTRIES = 64;
+  localparam int READY_FILL = 57;
+  localparam int CROSSING_CYCLES = 4;
+
+  task automatic report_fill(input longint cycles);
+    logic [31:0] symbols;
+    int accepted;
+    int stalled;
+    int longest;
+    phase = "fill figures";
+    for (int p = 0; p < 4; p++) begin
+      site_fill(p, accepted, stalled, longest);
+      reg_read(site_reg(p, SITE_SYMBOLS), symbols);
+      if (accepted != 768 * int'(symbols))
+        fail($sformatf("partition %0d took %0d beats at its port and wrote %0d symbols to the grid", p, accepted, symbols));
+      if (longest > CROSSING_CYCLES)
+        $display("ppm: site %0d fill min 0 max %0d of %0d, margin %0d to overflow and 0 to underflow (port: %0d beats, tready low %0d site cycles, longest %0d)",
+                 p, READY_FILL, BUFFER_ENTRIES, BUFFER_ENTRIES - READY_FILL, accepted, stalled, longest);
+      else
+        $display("ppm: site %0d fill min 0 max at most %0d of %0d, margin at least %0d to overflow and 0 to underflow (port: %0d beats, tready low %0d site cycles, longest %0d)",
+                 p, READY_FILL - 1, BUFFER_ENTRIES, BUFFER_ENTRIES - READY_FILL + 1, accepted, stalled, longest);
+    end
+    $display("ppm: %0d core cycles, limit 50,000", cycles);
   endtask
 
   // m_axis_tready: random, held after every covariance record, and long holds

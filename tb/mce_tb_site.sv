@@ -353,4 +353,37 @@ module mce_tb_site #(
       flushing = 1'b0;
   end
 
+  // beats and stalls at the port, for the buffer fill
+  bit measuring = 1'b0;
+  int accepted = 0;
+  int stalled_cycles = 0;
+  int stall_run = 0;
+  int longest_stall = 0;
+
+  always @(posedge clk) begin
+    if (measuring && rst_n && !flushing) begin
+      if (tvalid && tready)
+        accepted++;
+      if (tvalid && !tready) begin
+        stalled_cycles++;
+        stall_run++;
+        if (stall_run > longest_stall)
+          longest_stall = stall_run;
+      end
+      else begin
+        stall_run = 0;
+      end
+    end
+  end
+
+  task automatic measure(input bit on);
+    if (on) begin
+      accepted = 0;
+      stalled_cycles = 0;
+      stall_run = 0;
+      longest_stall = 0;
+    end
+    measuring = on;
+  endtask
+
 endmodule
