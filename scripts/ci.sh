@@ -42,6 +42,7 @@ cheap() {
   step xcheck_rtl scripts/xcheck.sh
   step xcheck_selftest scripts/xcheck.sh --selftest
   step scan_selftest scripts/scan_shift_sim.sh --selftest
+  step bench_selftest make --no-print-directory bench-selftest NUM_CORES=2
 }
 
 # function checks at both levels

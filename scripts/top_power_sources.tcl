@@ -3,12 +3,22 @@
 # ODB=build/mce_top/6_final.odb OUT=build/mce_top/power_sources.toml PARTITION_MW=39.4 \
 #   openroad -exit -no_splash -threads 1 scripts/top_power_sources.tcl
 
-# The bumps stand 50 um apart for each rail, the VSS array offset by half a
-# pitch in both directions from the VDD array, and a pad is 16 um across. A
-# bump becomes points along every M9 strap of its net that lies wholly under
-# its pad, 3 um apart.
+# The bumps stand in rows 50 um apart, and along a row VDD and VSS alternate
+# 25 um apart, so each rail is a square array at a 50 um pitch with the VSS
+# array half a pitch east of the VDD array. Pads are 16 um across and stay
+# 4 um inside the die. The mesh pairs every VSS strap with a VDD strap 3.2 um
+# away on M8 and on M9, so the columns stand midway between the M9 pairs, and
+# the top row stands as high as it can while its pad still covers an M8 strap
+# of each net. Every pad then covers a crossing of its own net's M8 and M9
+# straps. On the r10 grid, VSS pads that lay between two M8 straps reached
+# them through 10 um of thin M9 and read 44 mV of drop, against 17 mV with
+# the pads on crossings.
+#
+# A bump becomes points along every M9 strap of its net that lies wholly
+# under its pad, 3 um apart.
 set pitch 50.0
 set pad 16.0
+set margin 4.0
 set point_step 3.0
 
 foreach name {ODB OUT PARTITION_MW} {
@@ -24,75 +34,97 @@ set die [$block getDieArea]
 set die_width [expr {double([$die xMax]) / $dbu}]
 set die_height [expr {double([$die yMax]) / $dbu}]
 
-# M9 strap centre lines and widths, by net
-set straps [dict create VDD {} VSS {}]
+# M9 (upright) and M8 (flat) strap centre lines and widths, by net
+set straps [dict create]
 foreach net_name {VDD VSS} {
   set net [$block findNet $net_name]
   if {$net eq "NULL"} {
     puts "top_power_sources: ERROR no net $net_name"
     exit 1
   }
-  set found {}
+  set found [dict create M8 {} M9 {}]
   foreach swire [$net getSWires] {
     foreach box [$swire getWires] {
-      if {[$box isVia] || [[$box getTechLayer] getName] ne "M9"} {
+      if {[$box isVia]} {
         continue
       }
-      set centre [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
-      set width [expr {double([$box xMax] - [$box xMin]) / $dbu}]
-      lappend found [list $centre $width]
+      set layer [[$box getTechLayer] getName]
+      if {$layer eq "M9"} {
+        set low [$box xMin]
+        set high [$box xMax]
+      } elseif {$layer eq "M8"} {
+        set low [$box yMin]
+        set high [$box yMax]
+      } else {
+        continue
+      }
+      dict lappend found $layer [list [expr {($low + $high) / 2.0 / $dbu}] [expr {double($high - $low) / $dbu}]]
     }
   }
-  if {[llength $found] == 0} {
-    puts "top_power_sources: ERROR no M9 strap on $net_name"
-    exit 1
+  foreach layer {M8 M9} {
+    if {[llength [dict get $found $layer]] == 0} {
+      puts "top_power_sources: ERROR no $layer strap on $net_name"
+      exit 1
+    }
+    dict set straps $net_name $layer [lsort -real -index 0 -unique [dict get $found $layer]]
   }
-  dict set straps $net_name [lsort -real -index 0 -unique $found]
 }
 
-# The first bump column is the first VDD strap at least half a pitch and half
-# a pad from the west edge. Rows are centred on the die, each pad at least
-# 4 um inside it.
-set first_column ""
-foreach strap [dict get $straps VDD] {
-  if {[lindex $strap 0] >= $pitch / 2 + $pad / 2 - 1e-6} {
-    set first_column [lindex $strap 0]
-    break
+proc under_pad {strap_list position pad} {
+  set under {}
+  foreach strap $strap_list {
+    lassign $strap centre width
+    if {abs($centre - $position) + $width / 2 <= $pad / 2 + 1e-6} {
+      lappend under $centre
+    }
   }
+  return $under
 }
-if {$first_column eq ""} {
-  puts "top_power_sources: ERROR no VDD strap for the first bump column"
+
+proc covers_both {straps layer position pad} {
+  expr {[llength [under_pad [dict get $straps VDD $layer] $position $pad]] > 0
+    && [llength [under_pad [dict get $straps VSS $layer] $position $pad]] > 0}
+}
+
+# columns
+set half [expr {$pitch / 2}]
+set edge [expr {$pad / 2 + $margin}]
+set column [expr {([lindex [dict get $straps VSS M9] 0 0] + [lindex [dict get $straps VDD M9] 0 0]) / 2}]
+set column [expr {$column + ceil(($edge - $column) / $half - 1e-9) * $half}]
+set columns {}
+for {} {$column <= $die_width - $edge + 1e-6} {set column [expr {$column + $half}]} {
+  lappend columns $column
+}
+
+# rows, searched down from the top on a 0.1 um grid
+set top [expr {floor(($die_height - $edge) * 10) / 10}]
+while {$top >= $edge && ![covers_both $straps M8 $top $pad]} {
+  set top [expr {$top - 0.1}]
+}
+set rows {}
+for {set row $top} {$row >= $edge - 1e-6} {set row [expr {$row - $pitch}]} {
+  set rows [linsert $rows 0 $row]
+}
+if {[llength $columns] == 0 || [llength $rows] == 0} {
+  puts "top_power_sources: ERROR no room for a bump row or column"
   exit 1
 }
-set half [expr {$pitch / 2}]
-set columns [expr {int(floor(($die_width - $pad - $first_column) / $half)) + 1}]
-set rows [expr {int(floor(($die_height - $pad - 8.0) / $half)) + 1}]
-set first_row [expr {($die_height - ($rows - 1) * $half) / 2}]
 
 set points [dict create VDD {} VSS {}]
 set bumps [dict create VDD 0 VSS 0]
-for {set column 0} {$column < $columns} {incr column} {
-  for {set row 0} {$row < $rows} {incr row} {
-    if {$column % 2 != $row % 2} {
-      continue
+for {set index 0} {$index < [llength $columns]} {incr index} {
+  set net_name [expr {$index % 2 == 0 ? "VDD" : "VSS"}]
+  set x [lindex $columns $index]
+  foreach y $rows {
+    set verticals [under_pad [dict get $straps $net_name M9] $x $pad]
+    if {[llength $verticals] == 0 || [llength [under_pad [dict get $straps $net_name M8] $y $pad]] == 0} {
+      puts [format "top_power_sources: ERROR no %s crossing under the bump at (%.3f, %.3f)" $net_name $x $y]
+      exit 1
     }
-    set net_name [expr {$column % 2 == 0 ? "VDD" : "VSS"}]
-    set x [expr {$first_column + $column * $half}]
-    set y [expr {$first_row + $row * $half}]
-    set under 0
-    foreach strap [dict get $straps $net_name] {
-      lassign $strap centre width
-      if {abs($centre - $x) + $width / 2 > $pad / 2} {
-        continue
-      }
-      incr under
+    foreach centre $verticals {
       for {set offset [expr {-$pad / 2 + 2.0}]} {$offset <= $pad / 2 - 2.0 + 1e-6} {set offset [expr {$offset + $point_step}]} {
         dict lappend points $net_name [format {["M9", %.3f, %.3f]} $centre [expr {$y + $offset}]]
       }
-    }
-    if {$under == 0} {
-      puts [format "top_power_sources: ERROR no %s strap under the bump at (%.3f, %.3f)" $net_name $x $y]
-      exit 1
     }
     dict incr bumps $net_name
   }
@@ -111,5 +143,7 @@ foreach net_name {VDD VSS} {
   puts $channel "\]"
 }
 close $channel
-puts "top_power_sources: [dict get $bumps VDD] VDD and [dict get $bumps VSS] VSS bumps,\
-[llength [dict get $points VDD]] and [llength [dict get $points VSS]] points, in $::env(OUT)"
+puts [format "top_power_sources: %d VDD and %d VSS bumps, %d columns from x = %.3f and %d rows from\
+y = %.3f um, %d and %d points, in %s" [dict get $bumps VDD] [dict get $bumps VSS] [llength $columns] \
+  [lindex $columns 0] [llength $rows] [lindex $rows 0] [llength [dict get $points VDD]] \
+  [llength [dict get $points VSS]] $::env(OUT)]
