@@ -25,9 +25,11 @@ proc restitch_point {inst} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
-# Next scan input along a net, through the buffers that repair put on it
+# Next scan input along a net, through the buffers that repair put on it.
+# A port that feeds a hardened block's chain gives BLOCK.
 proc restitch_next {net} {
   set found {}
+  set blocks 0
   set pending [list $net]
   while {[llength $pending]} {
     set pending [lassign $pending current]
@@ -42,7 +44,9 @@ proc restitch_next {net} {
       }
       set inst [$iterm getInst]
       set master [[$inst getMaster] getName]
-      if {[string match SDFH* $master] && [[$iterm getMTerm] getName] eq "SI"} {
+      if {[[$inst getMaster] isBlock]} {
+        incr blocks
+      } elseif {[string match SDFH* $master] && [[$iterm getMTerm] getName] eq "SI"} {
         lappend found $iterm
       } elseif {[string match scan_out_buffer_* [$inst getName]]} {
         lappend found $iterm
@@ -53,6 +57,9 @@ proc restitch_next {net} {
         }
       }
     }
+  }
+  if {[llength $found] == 0 && $blocks} {
+    return BLOCK
   }
   if {[llength $found] != 1} {
     error "scan_restitch: net [$net getName] reaches [llength $found] scan inputs"
@@ -82,6 +89,12 @@ foreach port [lsort -integer $ports] {
   set head_net ""
   while 1 {
     set sink [restitch_next $net]
+    if {$sink eq "BLOCK"} {
+      if {[llength $chain]} {
+        error "scan_restitch: chain $port runs into a hardened block after [[lindex $chain end] getName]"
+      }
+      break
+    }
     if {[string match {*BTerm*} $sink]} {
       error "scan_restitch: chain $port reaches [$sink getName] without its scan_out buffer"
     }
@@ -98,6 +111,9 @@ foreach port [lsort -integer $ports] {
     if {$net eq "NULL"} {
       error "scan_restitch: chain $port is open after [$inst getName]"
     }
+  }
+  if {![llength $chain]} {
+    continue
   }
   if {[$out_buffer getName] ne "scan_out_buffer_$port"} {
     error "scan_restitch: chain $port ends on [$out_buffer getName]"
