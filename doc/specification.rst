@@ -510,8 +510,11 @@ tree after clock tree synthesis.
 
 In the top, the H-tree's root, two branch buffers and a tap buffer above
 each partition's ``core_clk`` pin are placed by our own script, in SLVT,
-with the scan clock mux beside the root. The top's registers hang on four
-trees, one below each tap, each delayed by buffers ahead of its root until
+with the scan clock mux beside the root. The top's registers hang on six
+trees: one in each of four regions of the band, split at the branch buffers
+and the root, and one for each lane's registers between the branch buffers,
+whose column in the SRAMs' pin channel stays with its region. Each tree is
+delayed by buffers ahead of its root, and its root buffer is sized, until
 its mean arrival meets the partitions' mean. The covariance SRAMs are
 clocked about 90 ps ahead of their registers. Their inputs have over
 360 ps of setup slack, and at the registers' arrival hold repair needed
@@ -541,7 +544,14 @@ partition's M6 straps are its supply pins. The M5 straps stand at 1.8 um,
 a third of the M6 pitch, so that enough of them cross the register file's
 M4 supply straps to keep its drop inside the partition's share. The top adds M7 straps across
 them and an M8 and M9 mesh fed from bumps at a 50 um pitch. Each bump is
-given to sign-off as a set of points on the M9 straps under its pad. The 3%
+given to sign-off as a set of points on the M9 straps under its pad. The
+bumps stand in rows 50 um apart, and along a row VDD and VSS alternate
+25 um apart, so that each rail is a square array at a 50 um pitch. Every
+pad covers a crossing of its own net's M8 and M9 straps, which the mesh
+pairs 3.2 um apart. A pad between two M8 straps reaches them only through
+thin M9, and on the r10 layout this put 44 mV of drop on VSS. The top's M6
+and M8 offsets put a pair of each close under the north edge, where the
+SRAM groups and their pin channels draw most of the top's own current. The 3%
 static drop is shared as 0.5% inside a partition and 2.5% in the top, with
 2.5 mW per 256x64 SRAM, 1.5 mW per 64x64 register file and 4 mW per 64x256
 SRAM. The top's analysis also loads each partition with its total power

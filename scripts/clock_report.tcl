@@ -9,10 +9,15 @@
 #   LIMITS     "clock skew insertion ..." in ps; default by design name below
 
 # Skew is global, the spread of rise arrivals over every register of the domain.
-# Macro clock pins are listed but not held to the limits.
+# The memories' clock pins count as registers and are listed as well. A
+# hardened partition's clock pin is not a register: its registers arrive
+# after the pin by its view's clock tree path, and they count that way.
 set limits_by_design {
   mce_site {core_clk {80 350} site_clk {80 350}}
   mce_top  {core_clk {100 600}}
+}
+set partitions_by_design {
+  mce_top {mce_site}
 }
 
 proc finish {verdict text} {
@@ -105,6 +110,72 @@ dict for {name master} $masters {
   }
 }
 
+# hardened partitions
+# Each partition's view must give the rise values of min_clock_tree_path and
+# max_clock_tree_path on its clock pins, which are read from the Liberty text.
+proc view_tree_paths {lib_file cell_name} {
+  set channel [open $lib_file]
+  set paths [dict create]
+  set cell ""
+  set pin ""
+  set type ""
+  set rise 0
+  while {[gets $channel line] >= 0} {
+    if {[regexp {^\s*cell\s*\(\s*"?([^")]+)"?\s*\)} $line -> name]} {
+      set cell $name
+      set pin ""
+    } elseif {$cell ne $cell_name} {
+      continue
+    } elseif {[regexp {^\s*pin\s*\(\s*"?([^")]+)"?\s*\)} $line -> name]} {
+      set pin $name
+      set type ""
+    } elseif {[regexp {timing_type\s*:\s*(min|max)_clock_tree_path\s*;} $line -> side]} {
+      set type $side
+      set rise 0
+    } elseif {[regexp {timing_type\s*:} $line]} {
+      set type ""
+    } elseif {$type ne "" && [regexp {^\s*cell_rise\s*\(} $line]} {
+      set rise 1
+    } elseif {$type ne "" && [regexp {^\s*cell_fall\s*\(} $line]} {
+      set rise 0
+    } elseif {$type ne "" && $rise && [regexp {values\s*\(\s*"([-0-9.eE+]+)"\s*\)} $line -> value]} {
+      dict set paths $pin $type $value
+      set rise 0
+    }
+  }
+  close $channel
+  return $paths
+}
+
+set partitions [dict create]
+set partition_masters {}
+if {[dict exists $partitions_by_design $design]} {
+  set partition_masters [dict get $partitions_by_design $design]
+}
+foreach name $partition_masters {
+  if {![dict exists $masters $name]} {
+    finish ERROR "$design has no instance of the partition $name"
+  }
+  foreach lib $lib_files {
+    if {[string match *.gz $lib]} {
+      continue
+    }
+    set channel [open $lib]
+    set text [read $channel]
+    close $channel
+    if {[string first "cell (\"$name\")" $text] < 0 && [string first "cell ($name)" $text] < 0} {
+      continue
+    }
+    if {[catch {view_tree_paths $lib $name} paths]} {
+      finish ERROR "cannot read Liberty $lib: $paths"
+    }
+    dict set partitions $name $paths
+  }
+  if {![dict exists $partitions $name] || [dict size [dict get $partitions $name]] == 0} {
+    finish ERROR "no clock tree paths for the partition $name in its Liberty view (add it to LIB_FILES)"
+  }
+}
+
 # constraints
 if {[catch {read_sdc $::env(SDC)} message]} {
   finish ERROR "read_sdc failed: $message"
@@ -156,10 +227,25 @@ if {$clock_loads > 64} {
   finish FAIL "$design: no clock tree, net $worst_net drives $clock_loads register clock pins"
 }
 
-# sinks by clock
+# sinks by clock, and the partitions' clock pins
 set sinks [dict create]
+set partition_pins [dict create]
 foreach pin $register_pins {
   set clocks [get_property $pin clocks]
+  set master_name [get_property [get_cells -of_objects $pin] ref_name]
+  if {[dict exists $partitions $master_name]} {
+    set port [get_property $pin lib_pin_name]
+    set paths [dict get $partitions $master_name]
+    if {![dict exists $paths $port min] || ![dict exists $paths $port max]} {
+      puts "FAULT [get_full_name $pin]: no min and max clock tree path for $port in the view of $master_name"
+      incr faults
+      continue
+    }
+    foreach clock $clocks {
+      dict lappend partition_pins [get_name $clock] [list $pin [dict get $paths $port min] [dict get $paths $port max]]
+    }
+    continue
+  }
   if {[llength $clocks] > 1} {
     puts "FAULT [get_full_name $pin] sees several clocks: [lmap clock $clocks {get_name $clock}]"
     incr faults
@@ -173,7 +259,8 @@ foreach pin $register_pins {
 set macro_masters {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  if {[$master isBlock] && [lsearch $macro_masters [$master getName]] < 0} {
+  if {[$master isBlock] && [lsearch $macro_masters [$master getName]] < 0 &&
+      ![dict exists $partitions [$master getName]]} {
     lappend macro_masters [$master getName]
   }
 }
@@ -210,6 +297,23 @@ foreach clock [all_clocks] {
       lappend arrivals [expr {$arrival - $origin}]
     }
   }
+  set reached [llength $arrivals]
+  set partition_lines {}
+  if {[dict exists $partition_pins $clock_name]} {
+    foreach entry [dict get $partition_pins $clock_name] {
+      lassign $entry pin inner_min inner_max
+      set arrival [rise_arrival $pin]
+      if {$arrival eq ""} {
+        puts "FAULT $clock_name: no clock arrival at [get_full_name $pin]"
+        incr faults
+        continue
+      }
+      set arrival [expr {$arrival - $origin}]
+      lappend arrivals [expr {$arrival + $inner_min}] [expr {$arrival + $inner_max}]
+      lappend partition_lines [format "  partition %-32s pin %6.1f ps, registers %6.1f to %6.1f ps (view's tree %.1f to %.1f)" \
+        [get_full_name $pin] $arrival [expr {$arrival + $inner_min}] [expr {$arrival + $inner_max}] $inner_min $inner_max]
+    }
+  }
   set limited [dict exists $limits $clock_name]
   if {[llength $arrivals] == 0} {
     if {$limited} {
@@ -222,7 +326,10 @@ foreach clock [all_clocks] {
   set latest [tcl::mathfunc::max {*}$arrivals]
   set skew [expr {$latest - $earliest}]
   set line [format "clock %-10s %6d registers  insertion %6.1f to %6.1f ps  skew %5.1f ps" \
-    $clock_name [llength $arrivals] $earliest $latest $skew]
+    $clock_name $reached $earliest $latest $skew]
+  if {[llength $partition_lines]} {
+    append line [format "  (and %d partitions)" [llength $partition_lines]]
+  }
   if {$limited} {
     lassign [dict get $limits $clock_name] skew_limit insertion_limit
     set over {}
@@ -243,6 +350,9 @@ foreach clock [all_clocks] {
     puts "$line  (no limit)"
   }
 
+  foreach text $partition_lines {
+    puts $text
+  }
   foreach entry $macro_pins {
     lassign $entry macro_clock pin
     if {$macro_clock eq $clock_name} {

@@ -2,11 +2,12 @@
 
 # clock tree
 # core_clk reaches the partitions through an H-tree of our own, and the
-# top's registers through the tree builder's tree below a root that is
-# delayed into the partitions' arrival window (top_cts_pre.tcl and
-# top_cts_post.tcl). The covariance SRAMs' clock pins come off their nets
-# before the tree and hang on the register tree after it, and the hook reads
-# the constraints again and repairs at both corners, as in the partition.
+# top's registers through six trees of the tree builder, one in each of four
+# regions of the band and one in each lane, below roots that are delayed
+# into the partitions' arrival window (top_cts_pre.tcl and top_cts_post.tcl).
+# The covariance SRAMs' clock pins come off their nets before the tree and
+# hang on the register trees after it, and the hook reads the constraints
+# again and repairs at both corners, as in the partition.
 export PRE_CTS_TCL = $(PROJECT)/flow/scripts/top_cts_pre.tcl
 export POST_CTS_TCL = $(PROJECT)/flow/scripts/top_cts_post.tcl
 export REGISTER_TREE_MACROS = fakeram7_64x256

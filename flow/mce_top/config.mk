@@ -34,6 +34,9 @@ export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/fakeram7_6
                         $(SITE_VIEWS)/mce_site_slow.lib
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib \
                         $(SITE_VIEWS)/mce_site_fast.lib
+# the typical corner serves only the hand-off view
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib \
+                           $(SITE_VIEWS)/mce_site_typical.lib
 
 # floorplan
 # Four partitions of 100.116 um at a pitch of 112.104 um (channels of

@@ -69,8 +69,8 @@ foreach left [lrange $partitions 0 2] right [lrange $partitions 1 3] {
 
 # covariance SRAMs
 # Two groups of three along the north edge, group g holding lane g's entries
-# in SRAMs 3g to 3g+2, centred over partitions 0-1 and 2-3 so that the
-# aligner, grid reader and egress keep the middle above the egress channel.
+# in SRAMs 3g to 3g+2, over partitions 0-1 and 2-3 so that the aligner, grid
+# reader and egress keep the middle above the egress channel.
 # The pins are on the left edge, so the first SRAM of a group faces the
 # second across the lane, and the third stands beyond the second with a
 # routing channel for its own pins. The west group is the east group's
@@ -82,20 +82,23 @@ set srams [instances_of fakeram7_64x256]
 if {[llength $srams] != 6} {
   error "expected six fakeram7_64x256 covariance SRAMs, found [llength $srams]"
 }
+# The groups' first SRAMs stand 86.4 um apart across the middle. The pin
+# channel of 16 um leaves room for the third SRAM's hold buffers and the
+# repair's cells: at 8 um, legalisation after the repair at global route
+# found no free sites at its north end (DPL-0036).
+set middle_gap 86.4
 set lane_gap 24.0
-set pin_gap 8.0
+set pin_gap 16.0
 set sram_width [width_of [lindex $srams 0]]
 set sram_bottom [expr {$core_top - [height_of [lindex $srams 0]]}]
-set group_width [expr {3 * $sram_width + $lane_gap + $pin_gap}]
 foreach group {0 1} {
-  set centre [expr {$core_left + ($core_right - $core_left) * (2 * $group + 1) / 4.0}]
-  set first [expr {$centre - $group_width / 2}]
+  set first [expr {$core_centre + $middle_gap / 2}]
   set second [expr {$first + $sram_width + $lane_gap}]
   set third [expr {$second + $sram_width + $pin_gap}]
   set xs [list $first $second $third]
   set orientations {MY R0 R0}
   if {$group == 0} {
-    set xs [lmap x $xs {expr {2 * $centre - $x - $sram_width}}]
+    set xs [lmap x $xs {expr {2 * $core_centre - $x - $sram_width}}]
     set orientations {R0 MY MY}
   }
   foreach member {0 1 2} x $xs orientation $orientations {

@@ -86,6 +86,17 @@ proc htree_figures {corner} {
   return [list $late $early $worst]
 }
 
+# Indices of the register trees' root buffers.
+proc register_trees {} {
+  set indices {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[regexp {^core_clk_register_root([0-9]+)$} [$inst getName] -> index]} {
+      lappend indices $index
+    }
+  }
+  return [lsort -integer $indices]
+}
+
 # The register tree above a register clock pin: the index of the root
 # buffer that it hangs from, or -1.
 proc register_region {pin} {
@@ -101,7 +112,7 @@ proc register_region {pin} {
     if {$driver eq ""} {
       break
     }
-    if {[regexp {^core_clk_register_root([0-3])$} [$driver getName] -> index]} {
+    if {[regexp {^core_clk_register_root([0-9]+)$} [$driver getName] -> index]} {
       return $index
     }
     set net [[$driver findITerm A] getNet]
@@ -109,14 +120,25 @@ proc register_region {pin} {
   return -1
 }
 
-# {count earliest mean latest} over the top's registers, and the mean of
-# each register tree, at the midpoint of early and late arrival.
+# {count earliest mean latest} over the top's registers at the midpoint of
+# early and late arrival, the mean of each register tree, and the late and
+# early arrivals' ranges {late_min late_max early_min early_max}.
 proc register_figures {corner} {
   sta::worst_slack_cmd max
   set arrivals {}
-  set by_region [dict create 0 {} 1 {} 2 {} 3 {} -1 {}]
+  set lates {}
+  set earlies {}
+  set trees [register_trees]
+  set by_region [dict create -1 {}]
+  foreach region $trees {
+    dict set by_region $region {}
+  }
   foreach pin [top_register_pins] {
-    set arrival [expr {([clock_arrival $pin $corner max] + [clock_arrival $pin $corner min]) / 2}]
+    set late [clock_arrival $pin $corner max]
+    set early [clock_arrival $pin $corner min]
+    lappend lates $late
+    lappend earlies $early
+    set arrival [expr {($late + $early) / 2}]
     lappend arrivals $arrival
     if {![info exists ::register_regions($pin)]} {
       set ::register_regions($pin) [register_region $pin]
@@ -124,12 +146,14 @@ proc register_figures {corner} {
     dict lappend by_region $::register_regions($pin) $arrival
   }
   set means {}
-  foreach region {0 1 2 3} {
+  foreach region $trees {
     set values [dict get $by_region $region]
     lappend means [expr {[llength $values] ? [mean $values] : ""}]
   }
+  set ranges [list [tcl::mathfunc::min {*}$lates] [tcl::mathfunc::max {*}$lates] \
+    [tcl::mathfunc::min {*}$earlies] [tcl::mathfunc::max {*}$earlies]]
   return [list [llength $arrivals] [tcl::mathfunc::min {*}$arrivals] [mean $arrivals] \
-    [tcl::mathfunc::max {*}$arrivals] $means]
+    [tcl::mathfunc::max {*}$arrivals] $means $ranges]
 }
 
 # Mean arrival of hclk at its registers, in ps.
@@ -149,13 +173,16 @@ proc report_top_clock {corner lib_file} {
   set window_min [expr {[tcl::mathfunc::min {*}$early] + $inner_min}]
   set window_max [expr {[tcl::mathfunc::max {*}$late] + $inner_max}]
   set window_mean [expr {$taps + ($inner_min + $inner_max) / 2}]
-  lassign [register_figures $corner] count earliest average latest means
+  lassign [register_figures $corner] count earliest average latest means ranges
+  lassign $ranges late_min late_max early_min early_max
   puts [format "top_clock: %s H-tree pins late %s early %s ps, branch mismatch with OCV %.1f ps" $corner \
     [join [lmap value $late {format %.1f $value}] " "] [join [lmap value $early {format %.1f $value}] " "] $mismatch]
   puts [format "top_clock: %s partitions' registers %.1f to %.1f ps (mean %.1f, view's tree %.1f to %.1f)" $corner \
     $window_min $window_max $window_mean $inner_min $inner_max]
   puts [format "top_clock: %s top registers %d, %.1f to %.1f ps, mean %.1f, %+.1f ps from the partitions' mean" \
     $corner $count $earliest $latest $average [expr {$average - $window_mean}]]
+  puts [format "top_clock: %s top registers late %.1f to %.1f ps (%.1f), early %.1f to %.1f ps (%.1f)" $corner \
+    $late_min $late_max [expr {$late_max - $late_min}] $early_min $early_max [expr {$early_max - $early_min}]]
   puts [format "top_clock: %s register tree means %s ps" $corner \
     [join [lmap value $means {expr {$value eq "" ? "-" : [format %.1f $value]}}] " "]]
   set first [expr {min($earliest, $window_min)}]

@@ -99,12 +99,13 @@ estimate_parasitics -placement
 # corner. A BUFx2 with one BUFx2 load adds about 23 ps, so the last one
 # leaves less than half of that.
 set delay_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
-set counts {0 0 0 0}
-set shorts {0 0 0 0}
+set trees [register_trees]
+set counts [lmap region $trees {expr 0}]
+set shorts $counts
 for {set round 0} {$round < 40} {incr round} {
   lassign [report_top_clock slow $site_lib] target means
   set added 0
-  foreach region {0 1 2 3} mean $means {
+  foreach region $trees mean $means {
     if {$mean eq ""} {
       continue
     }
@@ -136,6 +137,42 @@ for {set round 0} {$round < 40} {incr round} {
 }
 puts "top_cts_post: delay buffers ahead of the register trees $counts, left\
 [join [lmap short $shorts {format %.1f $short}] " "] ps short of the partitions' mean"
+
+# root buffer trim
+# The last delay buffer can still leave a tree 12 ps from the partitions'
+# mean, so each root buffer is then sized to move its tree's first buffer
+# nearest the remaining shortfall.
+proc tree_entry_arrival {region} {
+  sta::worst_slack_cmd max
+  set pin core_clk_register_root$region/Y
+  if {[llength [get_pins -quiet clkbuf_0_core_clk_registers$region/Y]]} {
+    set pin clkbuf_0_core_clk_registers$region/Y
+  }
+  return [expr {([clock_arrival $pin slow max] + [clock_arrival $pin slow min]) / 2}]
+}
+set root_sizes {}
+foreach region $trees short $shorts {
+  set root [$block findInst core_clk_register_root$region]
+  set start_master [$root getMaster]
+  set start [tree_entry_arrival $region]
+  set best $start_master
+  set best_error [expr {abs($short)}]
+  foreach name {BUFx2 BUFx3 BUFx4 BUFx4f BUFx5 BUFx6f BUFx8 BUFx10 BUFx12} {
+    set master [[ord::get_db] findMaster ${name}_ASAP7_75t_R]
+    if {$master eq "NULL" || $master eq $start_master} {
+      continue
+    }
+    $root swapMaster $master
+    set error [expr {abs($short - ([tree_entry_arrival $region] - $start))}]
+    if {$error < $best_error} {
+      set best $master
+      set best_error $error
+    }
+  }
+  $root swapMaster $best
+  lappend root_sizes [format "%s %.1f" [string map {_ASAP7_75t_R ""} [$best getName]] $best_error]
+}
+puts "top_cts_post: register tree roots, and the shortfall left: [join $root_sizes {, }] ps"
 detailed_placement
 estimate_parasitics -placement
 report_top_clock fast [string map {_slow.lib _fast.lib} $site_lib]
@@ -188,4 +225,6 @@ if {[info commands orfs_repair_timing_helper] eq ""} {
   }
 }
 source [file join [file dirname [info script]] cts_post.tcl]
+
 report_top_clock slow $site_lib
+report_top_clock fast [string map {_slow.lib _fast.lib} $site_lib]

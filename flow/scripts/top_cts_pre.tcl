@@ -142,37 +142,68 @@ foreach index {0 1 2 3} {
 # register trees
 # The top's registers are split into four regions at the branch buffers and
 # the root, each on a root buffer beside its partition's tap, fed from the
-# tap's net. The tree builder grows a tree in each region, and
-# top_cts_post.tcl then delays each root until its registers meet the
+# tap's net. Each lane's registers between the branch buffers get a tree of
+# their own beside the tap nearest them, and the lane's column in the SRAMs'
+# pin channel stays with its region. The tree builder grows a tree in each,
+# and top_cts_post.tcl then delays each root until its registers meet the
 # partitions' arrival window. One tree over the whole band put a branch
-# buffer 90 um from the lanes between the SRAMs, which came 90 ps late.
+# buffer 90 um from the lanes between the SRAMs, which came 90 ps late. In
+# the four regions alone the second region's tree hung the west end of the
+# first lane on a buffer 45 um away, 60 ps after the rest of its tree. Six
+# regions split at x instead cut both lanes, whose paths between trees took
+# about 660 more hold buffers, and a lane's tree that took in its column
+# reached the column 40 ps after the rest of the lane.
 set bounds [list $west_x $root_x $east_x]
-set register_nets {}
-foreach index {0 1 2 3} x $pin_xs {
-  set tap [[$block findInst core_clk_htree_tap$index] findITerm Y]
-  set net [new_clock_net core_clk_registers$index]
-  add_buffer core_clk_register_root$index BUFx4_ASAP7_75t_R [$tap getNet] $net \
-    [expr {$x + round(2.0 * $dbu)}] $tap_y
-  lappend register_nets $net
-}
-set moved {0 0 0 0}
+set region_sinks [dict create]
+set lane_xs [dict create]
 foreach iterm [$core_clock getITerms] {
   set inst [$iterm getInst]
   if {[$iterm getIoType] ne "INPUT" || [$inst getName] eq "core_clk_htree_root"} {
     continue
   }
   lassign [$inst getLocation] x y
-  set region 0
-  foreach bound $bounds {
-    if {$x >= $bound} {
-      incr region
+  if {$x >= $west_x && $x < $east_x && [regexp {^g_lane\\?\[([0-9]+)\\?\]} [$inst getName] -> lane]} {
+    set region [expr {4 + $lane}]
+    dict lappend lane_xs $region $x
+  } else {
+    set region 0
+    foreach bound $bounds {
+      if {$x >= $bound} {
+        incr region
+      }
     }
   }
-  $iterm disconnect
-  $iterm connect [lindex $register_nets $region]
-  lset moved $region [expr {[lindex $moved $region] + 1}]
+  dict lappend region_sinks $region $iterm
 }
-puts "top_cts_pre: core_clk sinks moved to the four register trees: $moved"
+
+set moved {}
+set register_nets {}
+foreach region [lsort -integer [dict keys $region_sinks]] {
+  if {$region < 4} {
+    set tap_index $region
+    set offset 2.0
+  } else {
+    set lane_x [expr {[tcl::mathop::+ {*}[dict get $lane_xs $region]] / double([llength [dict get $lane_xs $region]])}]
+    set tap_index 0
+    foreach x $pin_xs index {0 1 2 3} {
+      if {abs($x - $lane_x) < abs([lindex $pin_xs $tap_index] - $lane_x)} {
+        set tap_index $index
+      }
+    }
+    set offset -4.0
+  }
+  set tap [[$block findInst core_clk_htree_tap$tap_index] findITerm Y]
+  set net [new_clock_net core_clk_registers$region]
+  add_buffer core_clk_register_root$region BUFx4_ASAP7_75t_R [$tap getNet] $net \
+    [expr {[lindex $pin_xs $tap_index] + round($offset * $dbu)}] $tap_y
+  lappend register_nets $net
+  foreach iterm [dict get $region_sinks $region] {
+    $iterm disconnect
+    $iterm connect $net
+  }
+  lappend moved "$region:[llength [dict get $region_sinks $region]] (tap $tap_index)"
+}
+puts "top_cts_pre: core_clk sinks moved to the register trees: [join $moved {, }]"
 
 # The tree builder builds only the listed nets, so the H-tree stays as it is,
 # each site_clk keeps its port buffer alone, and hclk gets a tree of its own.

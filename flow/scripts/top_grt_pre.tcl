@@ -12,9 +12,3 @@ set_global_routing_layer_adjustment M4-M7 0.15
 # beside the lanes (DPL-0036). Sign-off sets no fanout limit, so repair at
 # this stage keeps to slew and capacitance.
 set_max_fanout 1000 [current_design]
-
-# Legalisation after this stage's repair failed three times at the north end
-# of the west group's 8 um pin channel (x 79-81, y 220-226), where the
-# resized and added cells found no free site within reach (DPL-0036). The
-# repair is left out, so the placement stays as the tree's stage left it.
-set ::env(SKIP_INCREMENTAL_REPAIR) 1
