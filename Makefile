@@ -260,7 +260,7 @@ abstracts: $(BUILD)/mce_site/views.done $(BUILD)/mce_top/views.done
 # sign-off from a clean checkout: both levels built to GDS, the command at
 # each (the partition first, since the top's run reads its report), then the
 # project's own reports on the final databases and their self-test
-.PHONY: signoff reports check-selftest-final xcheck-final scan-sim-final power-sources
+.PHONY: signoff reports check-selftest-final xcheck-final scan-sim-final lockstep-final power-sources
 signoff:
 	$(MAKE) --no-print-directory mce_site-signoff
 	$(MAKE) --no-print-directory mce_top-signoff
@@ -268,6 +268,7 @@ signoff:
 	$(MAKE) --no-print-directory check-selftest-final
 	$(MAKE) --no-print-directory xcheck-final
 	$(MAKE) --no-print-directory scan-sim-final
+	$(MAKE) --no-print-directory lockstep-final
 
 reports: $(BUILD)/mce_site/6_final.gds $(BUILD)/mce_top/6_final.gds
 	BUILD=$(BUILD) THREADS=$(NUM_CORES) PYTHON=$(PYTHON) scripts/final_reports.sh
@@ -312,6 +313,12 @@ bench-selftest:
 	grep -q "took 2308 beats at its port and wrote 3 symbols" $(BENCH_SELFTEST)/ppm_bad_fill.log
 	grep -q "^BENCH FAIL" $(BENCH_SELFTEST)/ppm_bad_fill.log
 	echo "bench-selftest: PASS, the ppm fill check failed on ppm_bad_fill"
+
+# RTL top in lockstep with the final netlists under the bench, and its
+# self-test, in place of the sign-off command's RTL comparison at the top
+lockstep-final: $(BUILD)/mce_site/6_final.gds $(BUILD)/mce_top/6_final.gds
+	LOCKSTEP_WORK=$(BUILD)/lockstep scripts/lockstep.sh --top $(BUILD)/mce_top/6_final.v \
+		--site $(BUILD)/mce_site/6_final.v --jobs $(NUM_CORES)
 
 # landing checks, as .ci/run calls them
 ci:
