@@ -127,6 +127,24 @@ estimates. Hold is at FF.
      - 0
      - 0
      - 30,681 cells, 78.6% with the partitions
+   * - r11
+     - ``mce_site``
+     - GDS, chains ordered by clock leaf, whole sign-off passed
+     - +28.4 (estimate)
+     - 0
+     - +10.8
+     - 0
+     - 0
+     - 5,388 um2, 53.2%
+   * - r12
+     - ``mce_top``
+     - RTL comparison diagnosed, no rebuild
+     - not timed
+     -
+     -
+     -
+     -
+     - unchanged
 
 The function checks (r04) have their own record: 100% of lines and
 branches at both levels, 100% of mutants caught. The RTL is frozen at the

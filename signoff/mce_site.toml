@@ -130,3 +130,13 @@ name = "*"
 modes = ["shift"]
 input_ns = [0.0, 3.0]
 output_ns = [0.0, 3.0]
+
+# hand-off abstracts, committed by 'make abstracts' from the views that
+# 'make mce_site-views' builds
+[[rebuilt]]
+committed = "views/mce_site.lef"
+built = "build/mce_site/mce_site.lef"
+
+[[rebuilt]]
+committed = "views/mce_site_*.lib"
+built = "build/mce_site/mce_site_*.lib"
