@@ -22,6 +22,11 @@ clock_report() {
     openroad -exit -no_splash -threads "$threads" scripts/clock_report.tcl
 }
 
+clock_report_top() {
+  ODB=$1 SDC=constraints/mce_top.func.sdc SPEF=${3-$TOP_SPEF} CORNER=$2 LIB_FILES=${4-$site/mce_site_$2.lib} \
+    openroad -exit -no_splash -threads "$threads" scripts/clock_report.tcl
+}
+
 floorplan() {
   "$python" scripts/check_floorplan.py --legal --level "$1" --config "flow/$1/config.mk" \
     --pins "flow/pins/$1.pins" --odb "$2"
@@ -32,7 +37,7 @@ vt_share() {
 }
 
 gray_report() {
-  ODB=$1 SDC=constraints/mce_site.func.sdc SPEF=$SITE_SPEF \
+  ODB=$1 SDC=constraints/mce_site.func.sdc SPEF=${2-$SITE_SPEF} \
     openroad -exit -no_splash -threads "$threads" scripts/gray_report.tcl
 }
 
@@ -62,6 +67,8 @@ if [ "${1:-}" != "--selftest" ]; then
   report flat_timing '^flat_timing: (PASS|FAIL) in' env OUT="$out/flat" THREADS="$threads" scripts/flat_timing.sh
   report clock_site_slow '^clock_report:' clock_report "$site/6_final.odb" slow
   report clock_site_fast '^clock_report:' clock_report "$site/6_final.odb" fast
+  report clock_top_slow '^clock_report:' clock_report_top "$top/6_final.odb" slow
+  report clock_top_fast '^clock_report:' clock_report_top "$top/6_final.odb" fast
   report floorplan_site '^check_floorplan:' floorplan mce_site "$site/6_final.odb"
   report floorplan_top '^check_floorplan:' floorplan mce_top "$top/6_final.odb"
   report vt_site '^vt_share:' vt_share "$site/6_final.odb"
@@ -111,6 +118,15 @@ make_bad() {
 if make_bad clock_late_sink "$site/6_final.odb"; then
   expect_fault clock_late_sink '^  FAULT skew' clock_report "$out/clock_late_sink.odb" slow ""
 fi
+if LIB_IN=$site/mce_site_slow.lib LIB_OUT=$out/clock_late_partition.lib \
+    openroad -exit -no_splash -threads 1 "$cases/clock_late_partition.tcl" > "$out/clock_late_partition.log" 2>&1; then
+  expect_fault clock_late_partition '^  FAULT insertion' \
+    clock_report_top "$top/6_final.odb" slow "$TOP_SPEF" "$out/clock_late_partition.lib"
+else
+  total=$((total + 1))
+  missed=$((missed + 1))
+  echo "MISSED  clock_late_partition: could not build the bad view (see $out/clock_late_partition.log)"
+fi
 if make_bad site_crowded "$site/6_final.odb"; then
   expect_fault site_crowded '^FAIL  utilization' floorplan mce_site "$out/site_crowded.odb"
 fi
@@ -119,6 +135,14 @@ if make_bad channel_wide "$top/6_final.odb"; then
 fi
 if make_bad vt_to_slvt "$site/6_final.odb"; then
   expect_fault vt_to_slvt '^vt_share: FAIL' vt_share "$out/vt_to_slvt.odb"
+fi
+if make_bad gray_slow_bit "$site/6_final.odb"; then
+  expect_fault gray_slow_bit '^  FAULT delay' gray_report "$out/gray_slow_bit.odb" ""
+fi
+if [ -f "$out/gray_slow_bit.v" ]; then
+  expect_fault flat_gray_slow_bit '^FAULT gray bus .* delay' \
+    env SITE_NETLIST="$out/gray_slow_bit.v" OUT="$out/flat_gray_slow_bit" MODES=func CORNERS=slow \
+    THREADS="$threads" scripts/flat_timing.sh
 fi
 if make_bad flat_late_partition "$top/6_final.odb"; then
   expect_fault flat_late_partition '^FAULT core_clk insertion' \

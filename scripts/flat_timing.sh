@@ -29,7 +29,7 @@ for mode in ${MODES:-func shift}; do
     if [ -z "$verdict" ]; then
       verdict="flat_timing: ERROR $mode $corner: no verdict, exit $status after $((SECONDS - start)) s (see $log)"
     fi
-    grep -E '^(FAULT|note:|setup|hold|core_clk)' "$log"
+    grep -E '^(FAULT|note:|setup|hold|core_clk|gray)' "$log"
     echo "$verdict"
     if [ $status -ne 0 ] || [ "${verdict#flat_timing: PASS}" = "$verdict" ]; then
       failed=$((failed + 1))

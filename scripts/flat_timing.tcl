@@ -13,6 +13,8 @@ array set flat {
   insertion_limit 600.0
   insertion_aim 580.0
   skew_limit 100.0
+  gray_delay_limit 600.0
+  gray_spread_limit 150.0
   sites {u_site0 u_site1 u_site2 u_site3}
 }
 
@@ -210,6 +212,54 @@ foreach {side label} {max setup min hold} {
   }
 }
 puts "timed ([elapsed])"
+
+# Gray pointer buses
+# Each partition instance's buses, measured as scripts/gray_report.tcl
+# measures them in the partition alone: the data path of every bit into a
+# first synchronizer stage of two bits or more, without clock latency. The
+# partition's crossing bounds read above give each bit its path.
+if {$flat(mode) eq "func"} {
+  set buses [dict create]
+  foreach cell [all_registers -cells] {
+    if {[regexp {^(.*)sync_stage1} [get_full_name $cell] -> prefix]} {
+      dict lappend buses $prefix $cell
+    }
+  }
+  set gray_buses 0
+  dict for {prefix cells} $buses {
+    if {[llength $cells] < 2} {
+      continue
+    }
+    set delays {}
+    foreach cell $cells {
+      set pin [get_pins -of_objects $cell -filter "direction==input && is_register_clock==0"]
+      set path [find_timing_paths -to $pin -path_delay max]
+      if {$path eq "" || [$path is_unconstrained] || ![$path is_path_delay]} {
+        fault "[get_full_name $pin] is not timed as a bounded crossing"
+        continue
+      }
+      lappend delays [expr {[$path data_arrival_time] * 1e12}]
+    }
+    if {[llength $delays] == 0} {
+      continue
+    }
+    incr gray_buses
+    set name [string trimright $prefix .]
+    set longest [tcl::mathfunc::max {*}$delays]
+    set spread [expr {$longest - [tcl::mathfunc::min {*}$delays]}]
+    puts [format "gray %-44s %2d bits  delay %6.1f ps  spread %5.1f ps" $name [llength $cells] $longest $spread]
+    if {$longest > $flat(gray_delay_limit)} {
+      fault [format "gray bus %s delay %.1f ps over %.0f ps" $name $longest $flat(gray_delay_limit)]
+    }
+    if {$spread > $flat(gray_spread_limit)} {
+      fault [format "gray bus %s spread %.1f ps over %.0f ps" $name $spread $flat(gray_spread_limit)]
+    }
+  }
+  if {$gray_buses == 0} {
+    fault "no Gray bus found"
+  }
+  puts "measured $gray_buses Gray buses ([elapsed])"
+}
 
 # core_clk arrivals
 # From the core_clk port to the active edge at every core_clk register of the

@@ -36,3 +36,16 @@ $data connect $net
 puts "inserted $buffers buffers before [$target getName]/D"
 
 write_db $::env(ODB_OUT)
+
+# The flat report's copy reads the partition as a netlist.
+if {[info exists ::env(NETLIST_OUT)]} {
+  set physical {}
+  foreach lib [$db getLibs] {
+    foreach cell [$lib getMasters] {
+      if {[$cell getType] in {CORE_SPACER CORE_WELLTAP ENDCAP CORE_ANTENNACELL} && [$cell getName] ni $physical} {
+        lappend physical [$cell getName]
+      }
+    }
+  }
+  write_verilog -remove_cells $physical $::env(NETLIST_OUT)
+}
