@@ -230,6 +230,42 @@ endef
 $(eval $(call level_views,mce_site))
 $(eval $(call level_views,mce_top))
 
+# ECO on the routed database: hold in scan shift, the functional repair and
+# legal placement, then routing (flow/scripts/eco_*.tcl), in a work folder of
+# its own beside the level's, and the final stage there. A database without
+# violations passes through unchanged. The stage is not yet part of make
+# signoff, whose levels end at their routed databases.
+orfs_eco = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	FLOW_HOME=$(FLOW_HOME) \
+	DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk \
+	WORK_HOME=$(call work,$(1)_eco) \
+	SITE_VIEWS=$(call work,mce_site) \
+	NUM_CORES=$(NUM_CORES)
+eco_results = $(call work,$(1)_eco)/results/asap7/$(1)/base
+
+define level_eco
+.PHONY: $(1)-eco
+$(1)-eco: $(BUILD)/$(1)_eco/6_final.gds
+
+$(BUILD)/$(1)_eco/6_final.gds: $(BUILD)/$(1)/6_final.gds $(addprefix flow/scripts/eco_,load.tcl shift_hold.tcl repair.tcl route.tcl)
+	rm -rf $(call work,$(1)_eco)
+	mkdir -p $(call work,$(1)_eco)
+	cp -r $(addprefix $(call work,$(1))/,results objects reports logs) $(call work,$(1)_eco)/
+	for session in shift_hold repair route; do \
+		$(call orfs_eco,$(1)) DONT_USE_CELLS="$(DONT_USE)" RUN_LOG_NAME_STEM=5_4_eco_$$$$session \
+			run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_$$$$session.tcl > /dev/null || exit 1; \
+	done
+	grep -h '^eco_repair:' $(addprefix $(call work,$(1)_eco)/logs/asap7/$(1)/base/5_4_eco_,shift_hold.log repair.log route.log)
+	cp $(call eco_results,$(1))/5_4_eco.odb $(call eco_results,$(1))/5_route.odb
+	$(call orfs_eco,$(1)) DONT_USE_CELLS="$(DONT_USE)" do-finish do-gds
+	for file in 6_final.odb 6_final.sdc 6_final.v 6_final.spef 6_final.gds; do \
+		cp $(call eco_results,$(1))/$$$$file $(BUILD)/$(1)_eco/ || exit 1; \
+	done
+endef
+
+$(eval $(call level_eco,mce_site))
+$(eval $(call level_eco,mce_top))
+
 # The top's own views for the chip, written as the partition's are.
 .PHONY: mce_top-views views abstracts
 mce_top-views: $(BUILD)/mce_top/views.done

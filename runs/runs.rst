@@ -145,6 +145,15 @@ estimates. Hold is at FF.
      -
      -
      - unchanged
+   * - r13
+     - ``mce_top``
+     - ECO on r10's routed top, routed again, no sign-off
+     - -194.4 (estimate)
+     - -5,219
+     - +0.5
+     - 0
+     - 0
+     - 1,394 cells added or resized
 
 The function checks (r04) have their own record: 100% of lines and
 branches at both levels, 100% of mutants caught. The RTL is frozen at the
