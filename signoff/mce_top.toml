@@ -137,3 +137,13 @@ name = "scan_*"
 modes = ["func"]
 input_ns = [0.0, 0.44]
 output_ns = [0.0, 0.44]
+
+# hand-off abstracts, committed by 'make abstracts' from the views that
+# 'make mce_top-views' builds
+[[rebuilt]]
+committed = "views/mce_top.lef"
+built = "build/mce_top/mce_top.lef"
+
+[[rebuilt]]
+committed = "views/mce_top_*.lib"
+built = "build/mce_top/mce_top_*.lib"
