@@ -81,15 +81,15 @@ cannot be read. It prints one line for each bus and a verdict line:
 
 .. code-block:: text
 
-   bus u_ingress.u_read_gray_sync   7 bits  core_clk -> site_clk  from u_ingress.read_gray[*]  delay 342.3 ps  spread 30.9 ps  ok
-   gray_report: PASS mce_site (SPEF 6_final.spef, propagated clocks): 3 buses, worst delay 342.3 ps (limit 600), worst spread 37.1 ps (limit 150)
+   bus u_ingress.u_read_gray_sync                7 bits  core_clk   -> site_clk   from u_ingress.read_gray[*]               delay  312.8 ps  spread  24.9 ps  ok
+   gray_report: PASS mce_site (SPEF 6_final.spef, propagated clocks): 3 buses, worst delay 312.8 ps (limit 600), worst spread 35.5 ps (limit 150)
 
 The two pointers from ``core_clk`` to ``site_clk`` are the slow ones, about
-340 ps against 146 ps for the write pointer, because their paths carry
-chains of hold buffers (nine on bit 0 of the header pointer). In ``shift``
+310 ps against 145 ps for the write pointer, because their paths carry
+chains of hold buffers. In ``shift``
 both ends run on ``scan_clk``, the launching register hangs on the longer
 ``core_clk`` tree, and the path is an ordinary hold check, so the shift hold
-repair padded it (run r08). They still have more than 250 ps of margin.
+repair padded it. They still have more than 280 ps of margin.
 
 Where it runs
 -------------
@@ -126,113 +126,42 @@ Results
 
 Every figure is at SS with the run's SPEF and propagated clocks. The SRAM
 and register file views are typical only, but no Gray path passes through
-a macro, so these figures rest on standard cells alone. The commit column
-names the commit that records the run. The partition's rows come from the
-last ``make reports`` on run r08 and were repeated with the command above
-on a copy of the r08 database. The top's rows were measured on the r10
-files. The closing run will replace these figures.
+a macro, so these figures rest on standard cells alone. They come from run
+r14, whose two levels were built from commit 086fd93 in a clean checkout.
+The partition's row is the ``gray_site`` report of ``make reports``, and
+the top's rows are the ``gray`` lines of flat timing in ``func`` at SS from
+the same ``make reports``, run at commit 92a6ce0, whose report scripts are
+those of 5fc8b89. Each cell gives the bus delay and the spread in ps.
 
 .. list-table::
    :header-rows: 1
 
    * - level and instance
-     - bus
-     - delay (ps)
-     - spread (ps)
-     - run
-     - commit
+     - ``u_write_gray_sync``, 7 bits
+     - ``u_read_gray_sync``, 7 bits
+     - ``u_header_read_gray_sync``, 3 bits
    * - ``mce_site``
-     - ``u_write_gray_sync``
-     - 145.9
-     - 37.1
-     - r08
-     - 73254dc
-   * - ``mce_site``
-     - ``u_read_gray_sync``
-     - 342.3
-     - 30.9
-     - r08
-     - 73254dc
-   * - ``mce_site``
-     - ``u_header_read_gray_sync``
-     - 336.9
-     - 10.2
-     - r08
-     - 73254dc
+     - 145.0 / 35.5
+     - 312.8 / 24.9
+     - 311.1 / 21.8
    * - ``mce_top``, ``u_site0``
-     - ``u_write_gray_sync``
-     - 145.9
-     - 37.1
-     - r10
-     - 2efb64d
-   * - ``mce_top``, ``u_site0``
-     - ``u_read_gray_sync``
-     - 342.3
-     - 30.9
-     - r10
-     - 2efb64d
-   * - ``mce_top``, ``u_site0``
-     - ``u_header_read_gray_sync``
-     - 336.9
-     - 10.2
-     - r10
-     - 2efb64d
+     - 145.0 / 35.5
+     - 312.8 / 24.9
+     - 311.1 / 21.8
    * - ``mce_top``, ``u_site1``
-     - ``u_write_gray_sync``
-     - 145.9
-     - 37.1
-     - r10
-     - 2efb64d
-   * - ``mce_top``, ``u_site1``
-     - ``u_read_gray_sync``
-     - 342.3
-     - 30.9
-     - r10
-     - 2efb64d
-   * - ``mce_top``, ``u_site1``
-     - ``u_header_read_gray_sync``
-     - 336.9
-     - 10.2
-     - r10
-     - 2efb64d
+     - 145.0 / 35.5
+     - 312.8 / 24.9
+     - 311.1 / 21.8
    * - ``mce_top``, ``u_site2``
-     - ``u_write_gray_sync``
-     - 145.9
-     - 37.1
-     - r10
-     - 2efb64d
-   * - ``mce_top``, ``u_site2``
-     - ``u_read_gray_sync``
-     - 342.3
-     - 30.9
-     - r10
-     - 2efb64d
-   * - ``mce_top``, ``u_site2``
-     - ``u_header_read_gray_sync``
-     - 336.9
-     - 10.2
-     - r10
-     - 2efb64d
+     - 145.0 / 35.5
+     - 312.8 / 24.9
+     - 311.1 / 21.8
    * - ``mce_top``, ``u_site3``
-     - ``u_write_gray_sync``
-     - 145.9
-     - 37.1
-     - r10
-     - 2efb64d
-   * - ``mce_top``, ``u_site3``
-     - ``u_read_gray_sync``
-     - 342.3
-     - 30.9
-     - r10
-     - 2efb64d
-   * - ``mce_top``, ``u_site3``
-     - ``u_header_read_gray_sync``
-     - 336.9
-     - 10.2
-     - r10
-     - 2efb64d
+     - 145.0 / 35.5
+     - 312.8 / 24.9
+     - 311.1 / 21.8
 
 In the flat top every instance reads the same figures as the partition
 alone. A Gray path lies wholly inside the partition and is measured without
 clock latency, so the top's own layout does not show in it. At FF the same
-session read 68.8 to 159.0 ps of delay and 18.5 ps of spread at most.
+reports read 68.7 to 148.7 ps of delay and 18.0 ps of spread at most.
