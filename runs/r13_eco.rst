@@ -118,6 +118,29 @@ bad input.
 
 ``make LEVEL-eco`` now runs the three sessions and the final stage in a work
 folder of its own (``build/LEVEL_eco``), from the level's routed database.
-The stage is not yet part of ``make signoff``: r10's top was the only input
-on which it changed anything, and that top has since been rebuilt, so the
-ECO's effect on the rebuilt top is still to be seen.
+On r14's partition it changed nothing and routed nothing, and its final
+netlist equals the input's.
+
+On r14's top
+------------
+
+``make mce_top-eco NUM_CORES=6`` then ran on r14's routed top. The shift
+session put in 535 cells (hold at FF -5.8 to +20.0 ps), and the functional
+session 63 buffers on 99 nets for slew, 94 resized cells for setup (its
+own estimate +1.7 ps at SS) and 48 hold buffers. Routing the whole top again
+took 60 minutes and ended with no violations. Extraction after routing:
+
+.. code-block:: text
+
+   eco_repair: shift repaired, func slow setup WNS -27.6 TNS -1387.2 hold WNS 24.8 TNS 0.0 ps, 25 slew pins
+   eco_repair: shift repaired, func fast setup WNS 163.4 TNS 0.0 hold WNS -11.3 TNS -11.3 ps, 10 slew pins
+   eco_repair: after, func slow setup WNS -62.6 TNS -7021.7 hold WNS 24.1 TNS 0.0 ps, 11 slew pins
+   eco_repair: after, func fast setup WNS 141.4 TNS 0.0 hold WNS 1.5 TNS 0.0 ps, 0 slew pins
+
+The stage mended the slew misses at FF and most at SS, and hold, but it
+lost 35 ps of setup at SS, because every net is routed again and the
+paths that the flow had closed at global route came out longer. So an ECO
+that reroutes the whole top cannot close the last setup paths, and
+routing only the changed nets fails in the router (above). The stage stays
+out of ``make signoff``, and its result was not signed off. The top's last
+misses are to be fixed at their causes in the next build (run r14).
