@@ -10,16 +10,19 @@ blocks every layer from M1 to M9, so no chip wire may cross it. Ports,
 registers and protocols are specified in the interface specification, and
 the arithmetic, floorplan and clock structure in the specification.
 
-The figures below come from the routed partition of run r08 and the routed
-top of run r10. Every table names its run, and the closing run will replace
-them. ``mce_top`` is not signed off yet (see Open items).
+The figures below come from run r14, which built both levels from a clean
+checkout of the release. ``mce_site`` is signed off. ``mce_top`` is not
+signed off yet (see Open items).
 
 Views
 -----
 
 ``make views`` collects the hand-off views of both levels into
 ``build/views`` once both are routed (``make mce_top-final`` builds the
-partition and its views first, since the top is built on them).
+partition and its views first, since the top is built on them). The LEF and
+Liberty of both levels are also committed in ``views/`` as the hand-off
+abstracts, written there by ``make abstracts``, and each whole sign-off run
+holds them equal to the rebuilt ones.
 
 .. list-table::
    :header-rows: 1
@@ -38,7 +41,8 @@ partition and its views first, since the top is built on them).
      - ``mce_site.lef``
      - ``write_abstract_lef -bloat_occupied_layers`` on the routed database
    * - timing
-     - ``mce_top_slow.lib``, ``mce_top_fast.lib``
+     - ``mce_top_slow.lib``, ``mce_top_typical.lib``,
+       ``mce_top_fast.lib``
      - ``mce_site_slow.lib``, ``mce_site_typical.lib``,
        ``mce_site_fast.lib``
      - ``write_timing_model``, one OpenROAD session for each corner
@@ -59,8 +63,9 @@ partition and its views first, since the top is built on them).
 Each Liberty view is written in its own session because, with several
 corners loaded, the fast view got the slow corner's clock-to-output times.
 The constraints are read without the ports' driving cell, because
-``write_timing_model`` would otherwise count it into every arc. The top is
-closed at SS and FF only, so it has no typical view.
+``write_timing_model`` would otherwise count it into every arc. Both levels
+are closed at SS and FF only, so their typical views rest on the same
+layout without a timing check of their own.
 
 ASAP7 has one set of extraction rules, so each level has one SPEF, which
 serves every corner. ``mce_top.spef`` covers the top's own nets. A flat
@@ -77,8 +82,8 @@ budgets. A chip flow without that file must replace each
 (see Port budgets). The ``*.flow.sdc`` files are the flow's own, with the
 test inputs left free, and are not meant for sign-off.
 
-The views of both levels exist for runs r08 and r10. ``make views``
-itself, which only copies them into one folder, has not been run yet.
+The views of both levels were built in run r14, and ``make views`` then
+collected them with the constraints into ``build/views``.
 
 Pins
 ----
@@ -90,7 +95,8 @@ egress stream in the centre channel, site 2 and site 3. Within a site group
 The north edge holds the configuration port, the core clock and reset, and
 the test port, in a run of 27 um at its centre. Every pin is on M5 except
 half of the egress pins, which alternate between M5 and M7. The positions
-are those of the r10 abstract, in um from the block's south-west corner.
+are those of the committed abstract (run r14), in um from the block's
+south-west corner.
 
 .. list-table::
    :header-rows: 1
@@ -146,9 +152,12 @@ Clocks
 ------
 
 Every clock is propagated. The table gives each clock's arrival at its
-registers' clock pins, counted from its port, from flat timing of the
-routed top with its four partitions (run r10 on the r08 partition). The
-mean is taken midway between early and late arrival, over every clock pin.
+registers' clock pins, counted from its port, in run r14. The ``core_clk``
+figures come from flat timing of the routed top with its four partitions,
+whose mean is taken midway between early and late arrival over every clock
+pin. The other clocks' figures come from the top's clock report, which sees
+the partitions through their views, and give the range of the registers'
+arrivals.
 
 .. list-table::
    :header-rows: 1
@@ -156,39 +165,40 @@ mean is taken midway between early and late arrival, over every clock pin.
    * - clock
      - port
      - reaches
-     - SS mean / latest (ps)
-     - FF mean / latest (ps)
+     - SS (ps)
+     - FF (ps)
    * - ``core_clk``
      - north
      - 5,109 pins in the top and 3,665 in each partition
-     - 407.9 / 499.1
-     - 265.8 / 344.8
+     - mean 405.7, latest 466.5
+     - mean 261.9, latest 312.8
    * - ``hclk``
      - north
      - 85 pins in the top
-     - 412.4 / 445.1
-     - 209.4 / 225.5
+     - 418.1 to 420.3
+     - 210.8 to 212.6
    * - ``site_clkP``
      - south, in site group P
      - 327 pins in partition P
-     - 206.1 / 234.5
-     - 110.8 / 129.1
+     - 189.0 to 216.8
+     - 100.8 to 119.9
 
 The insertion delay of ``core_clk`` may be at most 600 ps from the port, so
 that the slice's registers match the neighbouring slices and the equalizer.
 Every slice is the same block, so slices stay matched as long as the chip
 feeds their ``core_clk`` ports with equal delay. The equalizer's registers
 must be balanced to this slice's mean, because the egress budget counts from
-it. Within the slice the partitions' registers see ``core_clk`` 421.0 to
-462.3 ps after the port at SS, and the top's own 353.4 to 499.1 ps, which is
-too wide (see Open items).
+it. Within the slice the partitions' registers see ``core_clk`` 356.5 to
+464.1 ps after the port at SS (early to late), and the top's own 319.3 to
+466.5 ps, so the late arrivals spread by 101.4 ps, just over the 100 ps
+allowed (see Open items).
 
 The site clocks are independent lane clocks of 390.625 MHz +/-100 ppm. They
 need no relation to each other or to ``core_clk``, and each crosses into
 ``core_clk`` only in its partition's elastic buffer. ``hclk`` is the fabric
 clock, 400 MHz, and crosses only in the configuration bridge. In ``shift``
-``scan_clk`` reaches the top's registers at a mean of 492.7 ps at SS and
-302.3 ps at FF (r10, sign-off figures).
+``scan_clk`` reaches the top's registers at a mean of 477.0 ps at SS
+and 290.1 ps at FF (sign-off figures).
 
 Port budgets
 ------------
@@ -207,7 +217,7 @@ a minimum delay of 0 ps, so hold is checked with nothing outside.
    * - ports
      - clock
      - input / output budget (ps)
-     - counts from, at SS / FF (r10)
+     - counts from, at SS / FF (r14)
    * - ``sP_axis_*`` (ingress)
      - ``site_clkP``
      - 1150 / 1150
@@ -215,11 +225,11 @@ a minimum delay of 0 ps, so hold is checked with nothing outside.
    * - ``m_axis_*`` (egress)
      - ``core_clk``
      - 355 / 355
-     - the top's mean, 408.9 / 262.2 ps after the port
+     - the top's mean, 405.4 / 256.6 ps after the port
    * - ``ahb_*``
      - ``hclk``
      - 1375 / 1375
-     - the top's mean, 412.4 / 209.4 ps after the port
+     - the top's mean, 389.5 / 197.7 ps after the port
    * - ``scan_in``, ``scan_out`` in ``func``
      - the chain's clock
      - 440 / 440
@@ -227,7 +237,7 @@ a minimum delay of 0 ps, so hold is checked with nothing outside.
    * - every port in ``shift``
      - ``scan_clk``
      - 3000 / 3000
-     - the top's mean, 492.7 / 302.3 ps after the port
+     - the top's mean, 477.0 / 290.1 ps after the port
 
 The top has no register on a site clock, because each site clock has only a
 port buffer in the top before its partition. The top's sign-off sees the
@@ -287,10 +297,11 @@ Power
 The block has one supply, ``VDD`` and ``VSS``. Each is a block pin of 18
 upright M9 straps, 1.6 um wide at a 25 um pitch over the whole height, the
 ``VSS`` straps 3.2 um west of the ``VDD`` straps. The top's M8 and M9 mesh
-is fed from bumps 50 um apart on each rail, with the ``VSS`` array offset
-from the ``VDD`` array. Each pad is 16 um across and stands over a strap of
-its own net. The table gives the pad centres in um from the block's
-south-west corner.
+is fed from bumps in five rows 50 um apart, in which ``VDD`` and ``VSS``
+alternate 25 um apart, so each rail is an array at a 50 um pitch with the
+``VSS`` array half a pitch east of the ``VDD`` array. Each pad is 16 um
+across and covers a crossing of its own net's M8 and M9 straps. The table
+gives the pad centres in um from the block's south-west corner.
 
 .. list-table::
    :header-rows: 1
@@ -302,16 +313,17 @@ south-west corner.
    * - ``VDD``
      - 40 (8 x 5)
      - 33.3 to 383.3, every 50
-     - 13.9 to 213.9, every 50
+     - 15.8 to 215.8, every 50
    * - ``VSS``
-     - 32 (8 x 4)
+     - 40 (8 x 5)
      - 55.1 to 405.1, every 50
-     - 38.9 to 188.9, every 50
+     - 15.8 to 215.8, every 50
 
 The sign-off drop analysis feeds each bump at points 3 um apart along the
 M9 straps under its pad (``signoff/mce_top.power.toml``, written by
-``make power-sources``). A chip bump map that differs from this pattern
-needs the analysis run again.
+``make power-sources``, from the routed top with each partition drawing
+its recorded power). A chip bump map that differs from this pattern needs
+the analysis run again.
 
 The power is the sign-off figure from the testbench's sustained workload
 (102,978 ns of traffic), recorded in ``runs/signoff.csv``.
@@ -326,15 +338,15 @@ The power is the sign-off figure from the testbench's sustained workload
      - run
    * - ``mce_site``, each
      - 39.4
-     - macros 28.3, clock 5.0, registers 5.1, logic 1.0
+     - macros 28.3, clock 5.0, registers 5.1, logic 0.9
      - 0.40% (``VSS``) against 0.5%
-     - r08
+     - r14
    * - ``mce_top``, whole slice
-     - 219.1
-     - four partitions 157.7, covariance SRAMs 42.9, the top's clock,
-       registers and logic 18.5
-     - 6.31% (``VSS``, 44.2 mV) against 2.5%
-     - r10
+     - 218.8
+     - four partitions 157.6, covariance SRAMs 42.9, the top's clock,
+       registers and logic 18.3
+     - 2.04% (``VDD``, 14.3 mV) and 1.94% (``VSS``) against 2.5%
+     - r14
 
 The drop budget is 3% of the supply, shared as 0.5% inside each partition
 and 2.5% in the top.
@@ -347,9 +359,10 @@ high shifts every chain by one flop on each rising ``scan_clk`` edge, at up
 to 100 MHz. The functional clocks can be stopped, and the scan shift
 simulation of the final netlists holds them low and leaves the resets
 unconnected. The slice has 24 chains (``scan_in[c]`` to ``scan_out[c]``)
-and 20,934 scan flops, and each chain stays in one clock domain. The lengths come from the chain reports of the
-flow's placement stage (``build/mce_site/scan_chains.rpt`` of run r08 and
-``build/mce_top/scan_chains.rpt`` of run r10).
+and 20,934 scan flops, and each chain stays in one clock domain. The
+lengths come from the chain reports of the flow's tree stage, where the
+chains are ordered by clock leaf (``build/mce_site/scan_chains.rpt`` and
+``build/mce_top/scan_chains.rpt`` of run r14).
 
 .. list-table::
    :header-rows: 1
@@ -393,9 +406,12 @@ flow's placement stage (``build/mce_site/scan_chains.rpt`` of run r08 and
 ASAP7 scan flops have only an inverting output, so a chain of L flops
 returns the bit shifted in L cycles earlier, inverted when L is odd. The
 longest chains set the shift time: 1,215 ``scan_clk`` cycles, 12.15 us at
-100 MHz, to load or unload a pattern. ``make scan-sim-final`` shifted
-1,471 cycles through all 24 chains of the r10 netlists and found every
-chain at its length and polarity.
+100 MHz, to load or unload a pattern. Twelve of the 24 chains are within
+one flop of that length, so the shift time is not set by a few long
+chains, and the top's chains are shorter because each partition's port
+count fixes its chains. ``make scan-sim-final`` shifted 1,471 cycles
+through all 24 chains of the r14 netlists and found every chain at its
+length and polarity.
 
 Estimates
 ---------
@@ -413,20 +429,21 @@ Open items
 ----------
 
 The top is routed to GDS and has run the whole sign-off, which ended
-``SIGNOFF OPEN`` with 24 checks passed (run r10). Every miss stands in
-``signoff/pending``. Those that an integrator sees are these:
+``SIGNOFF OPEN`` with 26 checks passed and ``rtl``, ``slack``,
+``clocks`` and ``electrical`` open (run r14). Every miss stands in ``signoff/pending``.
+Those that an integrator sees are these:
 
-* Setup at SS misses by 118.2 ps inside the top and by 249.2 ps at the
-  egress outputs, and hold at FF by 7.1 ps, because the repair at global
-  route was left out.
-* The ``core_clk`` skew across the hierarchy is 145.6 ps at SS against
-  100 ps, and the port registers spread 44.7 ps from their mean against
-  44.4 ps.
-* The static drop in the top is 6.31% against 2.5%, so the mesh and the
-  bump pitch may still change.
-* Slew is over the 0.32 ns limit on 99 pins at SS, on nets that the left-out
-  repair would have buffered.
-* Sign-off's comparison of the top's netlist with the RTL over random cycles
-  finds 390 registers whose next state differs, not yet diagnosed. The
-  synthesized and final netlists are proved equivalent, and both pass the
-  testbench.
+* Setup at SS misses by 27.6 ps inside the top, on paths from the egress
+  store's word select to the output FIFO. The egress outputs meet their
+  355 ps budget.
+* The ``core_clk`` skew across the hierarchy is 101.4 ps at SS against
+  100 ps. Insertion is within its 600 ps.
+* The egress data reach their output buffers with up to 0.416 ns of slew
+  against 0.32 ns, on 25 pins at SS.
+* In ``shift`` at FF, flat timing misses hold by up to 38.8 ps at ten
+  synchronizer inputs in the partitions, and the top's own run by 5.8 ps in
+  the configuration bridge. ``scan_out[2]`` misses its functional output
+  budget by 5.4 ps.
+* Sign-off's comparison of the top's netlist with its RTL stands open as a
+  fault of the command. A lockstep simulation of the RTL against both final
+  netlists stands in and found no difference.

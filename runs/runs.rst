@@ -154,6 +154,24 @@ estimates. Hold is at FF.
      - 0
      - 0
      - 1,394 cells added or resized
+   * - r14
+     - ``mce_site``
+     - GDS from a clean checkout, whole sign-off passed
+     - +28.4 (estimate)
+     - 0
+     - +10.8
+     - 0
+     - 0
+     - 5,388 um2, 53.2%
+   * - r14
+     - ``mce_top``
+     - GDS on r14's partition, whole sign-off open
+     - -27.6 (estimate)
+     - -1,393
+     - -5.8 (shift)
+     - 0
+     - 0
+     - 30,563 cells, 78.7% with the partitions
 
 The function checks (r04) have their own record: 100% of lines and
 branches at both levels, 100% of mutants caught. The RTL is frozen at the

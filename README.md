@@ -9,50 +9,87 @@ two DMRS symbols of a slot. Four hardened site partitions (`mce_site`) feed a
 top (`mce_top`) that aligns them by timestamp and sends estimates and
 covariance to the equalizer on a 128-bit AXI4-Stream.
 
-![routed mce_site](doc/images/mce_site_routing.png)
+![routed mce_top](doc/images/mce_top_routing.png)
 
-The picture shows the routed `mce_site` (run r08): the four grid SRAMs in
-two columns at the north, two rows apart within a column, and the
-elastic-buffer register file in the middle of the south edge, eleven rows
-up. Its clock tree is in `doc/images/mce_site_clocks.png`. The routed top
-(run r10) and its clock nets are in `doc/images/mce_top_routing.png` and
-`doc/images/mce_top_clocks.png`.
+The picture shows the routed top of run r14: the four partitions in a row
+along the south edge, the egress stream in the centre channel, and the six
+covariance SRAMs as three facing pairs along the north edge with the lanes
+and the control between them. The partition alone and both levels' clock
+nets are in `doc/images`.
 
-## Status
+## Release 1.0
 
-`mce_site` is **signed off**: the whole `signoff run` passed (27 checks,
-run r08) and its figures are recorded in `runs/signoff.csv`. `mce_top` is
-routed to GDS on the routed partition and has run the whole sign-off, but
-is **not signed off**: the whole run ended `SIGNOFF OPEN` with 24 checks
-passed. Setup misses by up to 249 ps at SS because the repair at global
-route is left out, and the drop, slew, port skew and RTL comparison miss
-too (run r10). Every open item stands in `signoff/pending`
-with its figure, the project's own reports among them.
+This state is release 1.0. It holds the frozen RTL and its testbench, the
+reference model, the constraints of both modes, the flow of both levels
+with its own floorplan, grid, clock, scan and ECO scripts, the sign-off
+configurations, the hand-off abstracts of both levels in `views/`, the
+Gray bus report (`doc/gray_buses.rst`), the ppm and skew simulation
+(`doc/ppm_simulation.rst`) and the integration notes
+(`doc/integration.rst`).
 
-| target | limit | measured | run |
-|---|---|---|---|
-| core_clk 1.125 GHz, `mce_site` routed | setup and hold slack 0 | +32.4 ps at SS, +16.8 ps at FF (estimate, typical-only SRAM views) | r08 |
-| throughput, lane-cycles per DMRS symbol | 27,648 | 13,824 cycles x 2 lanes = 27,648 | bench `test=workload` |
-| required ppm and skew simulation | under 50,000 cycles, no overflow, output as the model | 35,786 cycles, output equal, no assertion | bench `test=ppm` |
-| partition utilization | 54% | **54.9%** routed (53.5% at global route with a 20 ps shift hold margin) | r08, r09 |
-| channels between partitions | 12 um | 11.868 um (routed top) | r10 |
-| Gray bus delay and spread | 600 ps, 150 ps | 342.3 ps, 37.1 ps (routed partition) | r08 |
-| `mce_site` skew and insertion | 80 ps, 350 ps | `core_clk` 31.6 and 295.1 ps, `site_clk` 16.7 and 199.6 ps at SS | r08 |
-| core_clk 1.125 GHz, `mce_top` routed | setup and hold slack 0 | **-118.2 ps** setup at SS (-249.2 ps at the egress outputs), **-7.1 ps** hold at FF (estimate) | r10 |
-| core_clk skew and insertion across the hierarchy | 100 ps, 600 ps from the port | **145.6 ps**, 499.1 ps (flat timing at SS) | r10 |
-| SLVT share | 32% | 4.6% (`mce_site`), 0.4% (`mce_top`) | r08, r10 |
-| static IR drop | 0.5% partition, 2.5% top | 0.40% (`mce_site`), **6.31%** (`mce_top`, each partition drawing 39.4 mW), estimates | r08, r10 |
-| mutants caught | 26 of 30, 14 of 20 in control | 100% and 95% (`mce_top`), 100% and 85% (`mce_site`) | r04 |
-| line and branch coverage | 90% | 100% and 100% at both levels, two reasoned exclusions | r04, CI |
-| top cells | 18,000 planned | 26,905 at two lanes | r01, r05 |
-| partition cells | 25,000 planned | 37,611 at synthesis, 44,316 routed | r08 |
+`mce_site` is **signed off**: `SIGNOFF PASS mce_site: 30 passed` (run r14).
+`mce_top` is **not signed off**. Its whole sign-off run ended
+`SIGNOFF OPEN`, and the project's own clock and flat timing reports fail
+(run r14). Every miss stands in `signoff/pending` with its figure and cause,
+so `signoff run --release` has not been run.
 
-### RTL freeze
+The closing run r14 rebuilt both levels in a clean checkout of commit
+086fd93, the top on the rebuilt partition's views. The steps of
+`make signoff` ran one by one there: `make mce_site-signoff NUM_CORES=6`,
+`make mce_top-final mce_top-views NUM_CORES=8`, then the top's sign-off
+run as `make mce_top-signoff` runs it, with `--record`, at commit d2b8cad,
+whose later changes touch no stage input (the top's committed abstracts,
+the open items and documents), and `make reports`, `make lockstep-final`,
+`make check-selftest-final`, `make xcheck-final` and `make scan-sim-final`.
+`make signoff` has not run as one command.
 
-The RTL is frozen as of the commit "Pipeline the aligner, the lane operands
-and the grid reader's word select". A later RTL change needs a reason from
-a report, a review or a failing test, named in its commit message. Line and
-branch coverage at both levels runs in CI from the freeze on.
+| target | limit | measured (run r14) |
+|---|---|---|
+| `mce_site` setup and hold | slack 0 at SS and FF | +28.4 ps setup at SS, +10.8 ps hold at FF (estimate) |
+| `mce_top` setup and hold | slack 0 at SS and FF | **-27.6 ps** setup at SS (TNS -1,393 ps), hold +13.6 ps at FF in func and **-5.8 ps** in shift (estimate) |
+| throughput, lane-cycles per DMRS symbol | 27,648 | 13,824 cycles x 2 lanes = 27,648 (bench `test=workload`) |
+| required ppm and skew simulation | under 50,000 cycles, no overflow, output as the model | 35,786 cycles, fill 0 to 57 of 64, output equal, on the RTL and both final netlists |
+| partition utilization | 54% | 53.2% routed |
+| channels between partitions | 12 um | 11.868 um |
+| Gray bus delay and spread | 600 ps, 150 ps | 312.8 ps, 35.5 ps (every bus of all four instances) |
+| `mce_site` skew and insertion | 80 ps, 350 ps | `core_clk` 30.1 and 290.8 ps, `site_clk` 14.9 and 196.3 ps at SS |
+| core_clk skew and insertion across the hierarchy | 100 ps, 600 ps from the port | **101.4 ps**, 466.5 ps (flat timing at SS), 89.3 and 312.8 ps at FF |
+| flat timing of the whole slice | slack 0 in both modes at SS and FF | func SS **-27.6 ps** setup, shift FF **-38.8 ps** hold, the other sessions met |
+| SLVT share | 32% | 5.4% (`mce_site`), 1.0% (`mce_top`) |
+| static IR drop | 0.5% partition, 2.5% top | 0.40% (`mce_site`), VDD 2.04% and VSS 1.94% (`mce_top`), estimates |
+| slew, capacitance, fanout | the library's limits | `mce_site` within, `mce_top` **25 pins** over the slew limit at SS (10 at FF) |
+| power, sustained workload | none | 39.4 mW each partition, 218.8 mW the slice (estimates) |
+| mutants caught | 26 of 30, 14 of 20 in control | 100% and 95% (`mce_top`), 100% and 85% (`mce_site`) |
+| line and branch coverage | 90% | 100% and 100% at both levels, two reasoned exclusions |
+| cells | 25,000 a partition and 18,000 the top, planned | 37,611 a partition at synthesis (40,573 placed), 26,905 the top at two lanes |
+
+The SRAM and register file views exist at the typical corner only, so every
+timing, power and drop figure that passes through them is an estimate.
+
+### What is open
+
+* Setup at SS misses by 27.6 ps at 146 endpoints, on paths from the egress
+  store's word select (`u_egress.data_sram[0]`, 75 loads) into the output
+  FIFO. Its launch hangs on an east register tree 52 ps later than the west
+  tree that captures, and the select's wire across the band takes 170 ps.
+* `core_clk` skew across the hierarchy is 101.4 ps at SS against 100 ps,
+  from the top's registers alone (365.1 to 466.5 ps late arrival).
+* In flat timing of `shift` at FF, ten site-to-core synchronizer inputs
+  miss hold by up to 38.8 ps. In the top `scan_clk` reaches a partition's
+  `scan_clk` pin about 70 ps before it reaches the partition's `core_clk`
+  pin through the H-tree, which the partition alone does not see.
+* The egress data nets run the 165 um of the centre channel to the output
+  buffers at the pins without a repeater, so 25 pins are over the 0.32 ns
+  slew limit at SS (worst 0.416 ns at `m_axis_tdata[32]`). One clock pin
+  reads 65.7 ps of slew at TT against 60 ps.
+* In `scan_clk` shift, hold at FF misses by 5.8 ps at four registers of the
+  configuration bridge, and `scan_out[2]` misses its functional output
+  budget by 5.4 ps.
+* The ECO stage (`make mce_top-eco`, record r13) mended the slew at FF and
+  the hold, but it routes the whole top again and lost 35 ps of setup at SS,
+  so it is not in the path of `make signoff`.
+* Sign-off's RTL comparison is open as a fault of the command, with the
+  lockstep simulation standing in (see below).
 
 ## Building and testing
 
@@ -61,7 +98,8 @@ model's self-check, `signoff run --only lock,design,bench,mutants` and
 `--only coverage` at both levels, `mce_site` through global placement with
 the placement gate and the floorplan check, `signoff run --early` at both
 levels, the four-state simulation, and the self-tests of the project's own
-checks. It takes about 20 minutes on 15 cores.
+checks. It takes about 20 minutes on 15 cores, and about 45 minutes beside
+a six-thread partition build.
 
 | target | what it does |
 |---|---|
@@ -70,21 +108,32 @@ checks. It takes about 20 minutes on 15 cores.
 | `make mce_site-place`, `make mce_top-place` | ORFS through placement, into `build/LEVEL` |
 | `make mce_site-timing` | placed timing report and picture |
 | `make mce_site-final`, `make mce_site-views` | the partition to GDS, then its abstract, Liberty per corner and netlist |
-| `make mce_top-final` | the top to GDS on the routed partition's views |
+| `make mce_top-final`, `make mce_top-views` | the top to GDS on the routed partition's views, then its own views |
+| `make LEVEL-eco` | the ECO stage on the routed database, in `build/LEVEL_eco` |
+| `make views` | every hand-off view of both levels in `build/views` |
+| `make abstracts` | copies the rebuilt LEF and Liberty of both levels to `views/` |
 | `make signoff` | both levels from a clean checkout, `signoff run` at each, then the project's own reports |
 | `make reports`, `make check-selftest-final` | the own reports on both final databases (flat timing, clocks, floorplan, SLVT, Gray buses), and each fed a bad copy |
 | `make xcheck-final`, `make scan-sim-final` | the four-state simulation and the scan shift simulation on both final netlists |
+| `make lockstep-final` | the RTL top in lockstep with both final netlists under the bench |
+| `make power-sources`, `make pictures` | the bump feed points for sign-off, and the pictures in `doc/images` |
 
 `make signoff` runs the project's own reports after the command: flat
 timing of both final netlists with their parasitics in every mode and
 corner, clock skew and insertion per domain, partition utilization and
 channel widths, the SLVT share, the Gray buses' delay and spread, the
-four-state simulation and the scan shift simulation of the final netlists.
-No constraint sets a clock-path transition limit, so there is no clock-pin
-slew report; the sign-off command's electrical check holds every pin to
-the library's slew limit. `make signoff` has not yet been run in one piece
-from a clean checkout (about three hours); its steps ran one by one in
-runs r08 and r10.
+four-state simulation, the scan shift simulation of the final netlists and
+the lockstep simulation. No constraint sets a clock-path transition limit,
+so there is no clock-pin slew report. The sign-off command's electrical
+check holds every pin to the library's slew limit.
+
+Sign-off's comparison of the top's netlist with its RTL (`rtl`) does not
+pair the registers that flat synthesis merged across modules, so it stands
+in `signoff/pending` as a fault of the command. The lockstep simulation
+(`make lockstep-final`) stands in for it: the RTL top and both final
+netlists run the bench side by side from equal start states and are
+compared on every clock edge at the top's outputs and at the pins of each
+partition and each covariance SRAM (run r12).
 
 Each flow stage runs again when the content of its inputs changes, not
 their dates: the Makefile keeps an md5 stamp of each stage's inputs in
@@ -96,6 +145,13 @@ the project's sign-off, OpenROAD with OpenROAD-flow-scripts in `$FLOW_HOME`
 and its ASAP7 platform, Yosys with `read_slang`, Verilator, Icarus Verilog,
 KLayout and Python 3 with NumPy. `build/` holds every generated file and may
 be a link to a cache folder.
+
+### RTL freeze
+
+The RTL is frozen as of the commit "Pipeline the aligner, the lane operands
+and the grid reader's word select". A later RTL change needs a reason from
+a report, a review or a failing test, named in its commit message. Line and
+branch coverage at both levels runs in CI from the freeze on.
 
 ## Layout of the repository
 
@@ -109,5 +165,6 @@ be a link to a cache folder.
 | `flow/` | ORFS configuration and Tcl hooks by level, pin lists |
 | `scripts/` | the project's own checks and reports |
 | `signoff/` | sign-off configurations, the locked limits and the open items |
-| `doc/` | specification, interface, integration notes, design review |
+| `views/` | the hand-off abstracts of both levels (LEF, Liberty at SS, TT and FF), generated by `make abstracts` |
+| `doc/` | specification, interface, integration notes, Gray bus report, ppm simulation, design review |
 | `runs/` | run table and records |
