@@ -61,7 +61,7 @@ the open items and documents), and `make reports`, `make lockstep-final`,
 | power, sustained workload | none | 39.4 mW each partition, 218.8 mW the slice (estimates) |
 | mutants caught | 26 of 30, 14 of 20 in control | 100% and 95% (`mce_top`), 100% and 85% (`mce_site`) |
 | line and branch coverage | 90% | 100% and 100% at both levels, two reasoned exclusions |
-| cells | 25,000 a partition and 18,000 the top, planned | 37,611 a partition at synthesis (40,573 placed), 26,905 the top at two lanes |
+| cells | 25,000 a partition and 18,000 the top, planned | 37,611 a partition at synthesis (40,573 placed), 26,895 the top at two lanes at synthesis (30,563 placed) |
 
 The SRAM and register file views exist at the typical corner only, so every
 timing, power and drop figure that passes through them is an estimate.
