@@ -56,11 +56,12 @@ check-floorplan: $(BUILD)/mce_site/3_3_place_gp.odb
 # cts           clock tree, then repair at both corners (4_cts.odb)
 # global-route  global route and its repair (5_1_grt.odb)
 # route         detailed route, fill and decap (5_route.odb)
+# eco           the top's ECO stage on the routed database (5_eco.odb)
 # final         extraction, final reports, netlist, SPEF and GDS (6_final.*)
 # signoff       the whole sign-off run on this build's files
 define level_rules
 .PHONY: $(1)-synth $(1)-floorplan $(1)-global-place $(1)-place $(1)-check $(1)-timing $(1)-clean
-.PHONY: $(1)-cts $(1)-global-route $(1)-route $(1)-final $(1)-signoff
+.PHONY: $(1)-cts $(1)-global-route $(1)-route $(1)-eco $(1)-final $(1)-signoff
 $(1)-synth: $(BUILD)/$(1)/1_synth.v
 $(1)-floorplan: $(BUILD)/$(1)/2_floorplan.odb
 $(1)-global-place: $(BUILD)/$(1)/3_3_place_gp.odb
@@ -95,6 +96,7 @@ $(BUILD)/$(1)/3_place.odb: $(BUILD)/$(1)/3_3_place_gp.odb
 $(1)-cts: $(BUILD)/$(1)/4_cts.odb
 $(1)-global-route: $(BUILD)/$(1)/5_1_grt.odb
 $(1)-route: $(BUILD)/$(1)/5_route.odb
+$(1)-eco: $(BUILD)/$(1)/5_eco.odb
 $(1)-final: $(BUILD)/$(1)/6_final.gds
 
 # The tree's stage repairs the functional mode, and a session of its own then
@@ -118,7 +120,23 @@ $(BUILD)/$(1)/5_route.odb: $(BUILD)/$(1)/5_1_grt.odb $(STAMPS)/$(1).route.md5
 	$(call orfs,$(1)) DONT_USE_CELLS="$(DONT_USE)" do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	cp $(call results,$(1))/5_route.odb $$@
 
-$(BUILD)/$(1)/6_final.gds: $(BUILD)/$(1)/5_route.odb $(STAMPS)/$(1).final.md5 $(4)
+# ECO stage on the routed database (flow/scripts/eco_*.tcl): the top's
+# clock balance on the extracted layout, hold in scan shift, the functional
+# repair and legal placement, then detailed routing on the kept guides. Its
+# sessions read the copy of the routed database in build/LEVEL, and the
+# result takes the routed database's place ahead of the final stage.
+$(BUILD)/$(1)/5_eco.odb: $(BUILD)/$(1)/5_route.odb $(STAMPS)/$(1).eco.md5
+	for session in clock shift_hold repair route; do \
+		$(call orfs,$(1)) DONT_USE_CELLS="$(DONT_USE)" ECO_SOURCE=$(abspath $(BUILD)/$(1)/5_route.odb) \
+			RUN_LOG_NAME_STEM=5_4_eco_$$$$session run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_$$$$session.tcl \
+			> /dev/null || exit 1; \
+	done
+	grep -h '^eco_clock:\|^eco_repair:' $(addprefix $(call work,$(1))/logs/asap7/$(1)/base/5_4_eco_,clock.log \
+		shift_hold.log repair.log route.log)
+	cp $(call results,$(1))/5_4_eco.odb $$@
+
+$(BUILD)/$(1)/6_final.gds: $(BUILD)/$(1)/$(if $(5),5_eco.odb,5_route.odb) $(STAMPS)/$(1).final.md5 $(4)
+	$(if $(5),cp $(BUILD)/$(1)/5_eco.odb $(call results,$(1))/5_route.odb)
 	$(call orfs,$(1)) DONT_USE_CELLS="$(DONT_USE)" do-finish do-gds
 	for file in 6_final.odb 6_final.sdc 6_final.v 6_final.spef; do \
 		cp $(call results,$(1))/$$$$file $(BUILD)/$(1)/ || exit 1; \
@@ -178,6 +196,8 @@ STAMP_INPUTS_$(1).route = flow/$(1)/backend.mk flow/scripts/route_pre_detail.tcl
 STAMP_INPUTS_$(1).final = flow/$(1)/backend.mk flow/scripts/final_corners.tcl $(6)
 STAMP_INPUTS_$(1).views = flow/scripts/write_views.tcl
 STAMP_INPUTS_$(1).abstract = flow/scripts/write_abstract.tcl
+STAMP_INPUTS_$(1).eco = flow/$(1)/backend.mk $(addprefix flow/scripts/,eco_load.tcl eco_clock.tcl \
+	eco_shift_hold.tcl eco_repair.tcl eco_route.tcl top_clock_figures.tcl)
 $(STAMPS)/$(1).synth.md5: $(firstword $(3))
 endef
 
@@ -190,7 +210,7 @@ $(eval $(call stamp_inputs,mce_top,top,$(SITE_VIEWS_READY) $(addprefix $(BUILD)/
 	top_clock_figures.tcl),flow/scripts/top_grt_pre.tcl,flow/scripts/final_pre_report.tcl))
 
 $(eval $(call level_rules,mce_site,site))
-$(eval $(call level_rules,mce_top,top,$(SITE_VIEWS_READY),$(BUILD)/mce_site/views.done))
+$(eval $(call level_rules,mce_top,top,$(SITE_VIEWS_READY),$(BUILD)/mce_site/views.done,eco))
 
 # partition abstract for the top
 # From the placed database the views are estimates until the partition is routed.
@@ -229,42 +249,6 @@ endef
 
 $(eval $(call level_views,mce_site))
 $(eval $(call level_views,mce_top))
-
-# ECO on the routed database: hold in scan shift, the functional repair and
-# legal placement, then routing (flow/scripts/eco_*.tcl), in a work folder of
-# its own beside the level's, and the final stage there. A database without
-# violations passes through unchanged. The stage is not yet part of make
-# signoff, whose levels end at their routed databases.
-orfs_eco = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-	FLOW_HOME=$(FLOW_HOME) \
-	DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk \
-	WORK_HOME=$(call work,$(1)_eco) \
-	SITE_VIEWS=$(call work,mce_site) \
-	NUM_CORES=$(NUM_CORES)
-eco_results = $(call work,$(1)_eco)/results/asap7/$(1)/base
-
-define level_eco
-.PHONY: $(1)-eco
-$(1)-eco: $(BUILD)/$(1)_eco/6_final.gds
-
-$(BUILD)/$(1)_eco/6_final.gds: $(BUILD)/$(1)/6_final.gds $(addprefix flow/scripts/eco_,load.tcl shift_hold.tcl repair.tcl route.tcl)
-	rm -rf $(call work,$(1)_eco)
-	mkdir -p $(call work,$(1)_eco)
-	cp -r $(addprefix $(call work,$(1))/,results objects reports logs) $(call work,$(1)_eco)/
-	for session in shift_hold repair route; do \
-		$(call orfs_eco,$(1)) DONT_USE_CELLS="$(DONT_USE)" RUN_LOG_NAME_STEM=5_4_eco_$$$$session \
-			run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_$$$$session.tcl > /dev/null || exit 1; \
-	done
-	grep -h '^eco_repair:' $(addprefix $(call work,$(1)_eco)/logs/asap7/$(1)/base/5_4_eco_,shift_hold.log repair.log route.log)
-	cp $(call eco_results,$(1))/5_4_eco.odb $(call eco_results,$(1))/5_route.odb
-	$(call orfs_eco,$(1)) DONT_USE_CELLS="$(DONT_USE)" do-finish do-gds
-	for file in 6_final.odb 6_final.sdc 6_final.v 6_final.spef 6_final.gds; do \
-		cp $(call eco_results,$(1))/$$$$file $(BUILD)/$(1)_eco/ || exit 1; \
-	done
-endef
-
-$(eval $(call level_eco,mce_site))
-$(eval $(call level_eco,mce_top))
 
 # The top's own views for the chip, written as the partition's are.
 .PHONY: mce_top-views views abstracts

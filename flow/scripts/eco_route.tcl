@@ -67,34 +67,58 @@ if {$changed == 0 && $changed_nets == 0 && $unrouted == 0} {
   exit
 }
 
-# The router leaves a net that still has its wires alone in its first three
-# passes and routes only the others. On the top that left thousands of kept
-# nets open (pin not visited) and then crashed, so every signal net, the
-# clock tree's too, loses its wires and guides here and is routed again from
-# a full global route. The grid's special wires stay.
-set removed [eco_destroy_wires $signal_nets]
+# The router takes a net that still has wires as routed and, in its first
+# passes, routes only the others, which on the top left thousands of kept
+# nets open and then crashed. So every signal net, the clock tree's too,
+# loses its wires here, and keeps its guides: those of the changed nets come
+# from the incremental global route of eco_repair.tcl, and every other net
+# keeps the guides that it was first routed on. A full global route instead
+# gave the closed paths new routes and cost 35 ps of setup at SS (r13). The
+# grid's special wires stay.
+#
+# The incremental global route leaves a net whose pins lie within a few
+# routing cells without guides (160 nets of r14's ECO, all under 4 um from
+# end to end), where the flow's full global route gives it a few cells on
+# the lower layers. Such a net, up to 5 um across, gets guides on M1 to M3
+# over its pins, grown by a micron on each side. A longer one stays without
+# and stops the session below.
+set local_layers [lmap name {M1 M2 M3} {[ord::get_db_tech] findLayer $name}]
+set grow [expr {round(1.0 * [$block getDbUnitsPerMicron])}]
+set made 0
 foreach net $signal_nets {
-  $net clearGuides
+  if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2 || [llength [$net getGuides]] > 0} {
+    continue
+  }
+  set boxes [concat [lmap iterm [$net getITerms] {$iterm getBBox}] [lmap bterm [$net getBTerms] {$bterm getBBox}]]
+  set x_min [tcl::mathfunc::min {*}[lmap box $boxes {$box xMin}]]
+  set y_min [tcl::mathfunc::min {*}[lmap box $boxes {$box yMin}]]
+  set x_max [tcl::mathfunc::max {*}[lmap box $boxes {$box xMax}]]
+  set y_max [tcl::mathfunc::max {*}[lmap box $boxes {$box yMax}]]
+  if {$x_max - $x_min > 5 * $grow || $y_max - $y_min > 5 * $grow} {
+    continue
+  }
+  foreach layer $local_layers {
+    odb::dbGuide_create $net $layer $layer \
+      [odb::new_Rect [expr {$x_min - $grow}] [expr {$y_min - $grow}] [expr {$x_max + $grow}] [expr {$y_max + $grow}]] 0
+  }
+  incr made
 }
-puts "eco_repair: wires of $removed nets removed"
+puts "eco_repair: guides made for $made nets without them"
 
-# global route
-if {[env_var_exists_and_non_empty FASTROUTE_TCL]} {
-  source $::env(FASTROUTE_TCL)
+set unguided 0
+foreach net $signal_nets {
+  if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1 && [llength [$net getGuides]] == 0} {
+    incr unguided
+    if {$unguided <= 10} {
+      puts "eco_repair: no guides on [$net getName]"
+    }
+  }
 }
-if {[env_var_exists_and_non_empty PRE_GLOBAL_ROUTE_TCL]} {
-  source $::env(PRE_GLOBAL_ROUTE_TCL)
+if {$unguided > 0} {
+  error "eco_repair: $unguided nets without guides"
 }
-set pin_access_args {}
-append_env_var pin_access_args dbProcessNode -db_process_node 1
-append_env_var pin_access_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
-append_env_var pin_access_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
-pin_access {*}$pin_access_args
-set grt_args {-congestion_iterations 30 -verbose}
-if {[env_var_exists_and_non_empty GLOBAL_ROUTE_ARGS]} {
-  set grt_args $::env(GLOBAL_ROUTE_ARGS)
-}
-global_route -congestion_report_file $::env(REPORTS_DIR)/5_4_eco_congestion.rpt {*}$grt_args
+set removed [eco_destroy_wires $signal_nets]
+puts "eco_repair: wires of $removed nets removed, guides kept"
 
 # detailed route, with the flow's settings
 set drt_args {}

@@ -95,24 +95,43 @@ foreach iterm $partition_pins {
 # branch wire alone left a slew of 110 ps. The H-tree is SLVT: at RVT it
 # reached the pins 241 ps after the port, and its cells hardly count in the
 # SLVT share.
+#
+# Each half of the trunk, 112 um, has a repeater at its middle. In r14 the
+# router put the west half on M4 and the east half on M6, whose resistance
+# is 60% of M4's, and the west branch came 13 ps late. A wire's own delay
+# grows with the square of its length, so two 56 um pieces take a quarter of
+# that difference each.
 set trunk_y [expr {$pin_y + round(8.0 * $dbu)}]
 set tap_y [expr {$pin_y + round(2.6 * $dbu)}]
 set west_x [expr {([lindex $pin_xs 0] + [lindex $pin_xs 1]) / 2}]
 set east_x [expr {([lindex $pin_xs 2] + [lindex $pin_xs 3]) / 2}]
 set root_x [expr {($west_x + $east_x) / 2}]
-set trunk [new_clock_net core_clk_htree_trunk]
-set west [new_clock_net core_clk_htree_west]
-set east [new_clock_net core_clk_htree_east]
-add_buffer core_clk_htree_root BUFx24_ASAP7_75t_SL $core_clock $trunk $root_x $trunk_y
-add_buffer core_clk_htree_west BUFx16f_ASAP7_75t_SL $trunk $west $west_x $trunk_y
-add_buffer core_clk_htree_east BUFx16f_ASAP7_75t_SL $trunk $east $east_x $trunk_y
-foreach iterm $partition_pins x $pin_xs index {0 1 2 3} branch [list $west $west $east $east] {
-  set tap [new_clock_net core_clk_htree_tap$index]
+
+proc add_htree {prefix input_net root_x west_x east_x trunk_y tap_y pin_xs} {
+  set trunk [new_clock_net ${prefix}_trunk]
+  add_buffer ${prefix}_root BUFx24_ASAP7_75t_SL $input_net $trunk $root_x $trunk_y
+  set branches {}
+  foreach side {west east} x [list $west_x $east_x] {
+    set middle [new_clock_net ${prefix}_${side}_middle]
+    add_buffer ${prefix}_${side}_middle BUFx16f_ASAP7_75t_SL $trunk $middle [expr {($root_x + $x) / 2}] $trunk_y
+    set branch [new_clock_net ${prefix}_$side]
+    add_buffer ${prefix}_$side BUFx16f_ASAP7_75t_SL $middle $branch $x $trunk_y
+    lappend branches $branch $branch
+  }
+  set master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_SL]
+  set taps {}
+  foreach x $pin_xs index {0 1 2 3} branch $branches {
+    set tap [new_clock_net ${prefix}_tap$index]
+    add_buffer ${prefix}_tap$index BUFx12f_ASAP7_75t_SL $branch $tap [expr {$x - [$master getWidth] / 2}] $tap_y
+    lappend taps $tap
+  }
+  return $taps
+}
+
+set taps [add_htree core_clk_htree $core_clock $root_x $west_x $east_x $trunk_y $tap_y $pin_xs]
+foreach iterm $partition_pins tap $taps {
   $iterm disconnect
   $iterm connect $tap
-  set master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_SL]
-  add_buffer core_clk_htree_tap$index BUFx12f_ASAP7_75t_SL $branch $tap \
-    [expr {$x - [$master getWidth] / 2}] $tap_y
 }
 
 # The placer leaves the scan mux by the port, from where its AO21x1 took
@@ -124,6 +143,107 @@ place_on_row $mux [expr {$root_x - round(2.0 * $dbu)}] [expr {$trunk_y + round(2
 puts [format "top_cts_pre: H-tree root at (%.2f, %.2f), branches at x %.2f and %.2f, pins at x %s" \
   [expr {double($root_x) / $dbu}] [expr {double($trunk_y) / $dbu}] [expr {double($west_x) / $dbu}] \
   [expr {double($east_x) / $dbu}] [join [lmap x $pin_xs {format %.2f [expr {double($x) / $dbu}]}] " "]]
+
+# scan clock to the partitions
+# In shift, scan_clk reaches each partition's core_clk pin through an AND
+# gate, the clock mux and the H-tree, and its scan_clk pin, which clocks the
+# site registers, through the buffers that repair left on the port's net. In
+# r14 the scan_clk pins came 20 to 86 ps ahead at FF, and a site-to-core
+# synchronizer input inside a partition missed hold by 38.8 ps in flat
+# timing, which the partition alone can't show. So the scan_clk pins get an
+# H-tree of their own, a copy of core_clk's in cells and wire, fed from the
+# AND gate's input through two buffers, one by the gate and one by the mux,
+# that stand for the gate and the mux. Its cells and nets are marked
+# dont_touch, since the flow's constraints define no scan_clk and repair
+# would treat them as data.
+set port_nets [dict create [[$block findBTerm scan_clk] getNet] 1]
+set frontier [dict keys $port_nets]
+while {[llength $frontier]} {
+  set next {}
+  foreach net $frontier {
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm getIoType] ne "INPUT" || ![string match BUF* [[$inst getMaster] getName]]} {
+        continue
+      }
+      set output [[$inst findITerm Y] getNet]
+      if {$output ne "NULL" && ![dict exists $port_nets $output]} {
+        dict set port_nets $output 1
+        lappend next $output
+      }
+    }
+  }
+  set frontier $next
+}
+set gate ""
+foreach iterm [$mux getITerms] {
+  if {[$iterm getIoType] ne "INPUT" || [$iterm getNet] eq "NULL"} {
+    continue
+  }
+  set driver [[$iterm getNet] getFirstOutput]
+  if {$driver eq "NULL"} {
+    continue
+  }
+  foreach input [[$driver getInst] getITerms] {
+    if {[$input getIoType] eq "INPUT" && [$input getNet] ne "NULL" && [dict exists $port_nets [$input getNet]]} {
+      set gate [$driver getInst]
+      set scan_feed [$input getNet]
+    }
+  }
+}
+if {$gate eq ""} {
+  error "top_cts_pre: found no gate between the scan_clk port and the clock mux"
+}
+lassign [$gate getLocation] gate_x gate_y
+set gate_copy [new_clock_net scan_clk_htree_gate]
+add_buffer scan_clk_htree_gate BUFx2_ASAP7_75t_SL $scan_feed $gate_copy $gate_x [expr {$gate_y + round(0.3 * $dbu)}]
+set mux_copy [new_clock_net scan_clk_htree_mux]
+add_buffer scan_clk_htree_mux BUFx2_ASAP7_75t_SL $gate_copy $mux_copy $root_x [expr {$trunk_y + round(4.0 * $dbu)}]
+set scan_taps [add_htree scan_clk_htree $mux_copy $root_x $west_x $east_x \
+  [expr {$trunk_y + round(2.7 * $dbu)}] [expr {$tap_y + round(1.0 * $dbu)}] $pin_xs]
+
+set old_nets {}
+foreach index {0 1 2 3} tap $scan_taps {
+  set iterm [[$block findInst u_site$index] findITerm scan_clk]
+  lappend old_nets [$iterm getNet]
+  $iterm disconnect
+  $iterm connect $tap
+}
+
+# buffers that fed only the scan_clk pins
+set removed 0
+set frontier [lsort -unique $old_nets]
+while {[llength $frontier]} {
+  set next {}
+  foreach net $frontier {
+    if {[$net getBTerms] ne "" || [llength [$net getITerms]] != 1} {
+      continue
+    }
+    set inst [[lindex [$net getITerms] 0] getInst]
+    if {![string match BUF* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set input [[$inst findITerm A] getNet]
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+    incr removed
+    if {$input ne "NULL"} {
+      lappend next $input
+    }
+  }
+  set frontier [lsort -unique $next]
+}
+foreach inst [$block getInsts] {
+  if {[string match scan_clk_htree_* [$inst getName]]} {
+    $inst setDoNotTouch 1
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getNet] ne "NULL" && [$iterm getIoType] eq "OUTPUT"} {
+        [$iterm getNet] setDoNotTouch 1
+      }
+    }
+  }
+}
+puts "top_cts_pre: scan_clk H-tree from [$gate getName]'s input [$scan_feed getName], $removed buffers removed"
 
 # site clocks
 # buffer_ports leaves clock inputs alone, so each site_clk gets its port
@@ -153,6 +273,7 @@ foreach index {0 1 2 3} {
 # regions split at x instead cut both lanes, whose paths between trees took
 # about 660 more hold buffers, and a lane's tree that took in its column
 # reached the column 40 ps after the rest of the lane.
+
 set bounds [list $west_x $root_x $east_x]
 set region_sinks [dict create]
 set lane_xs [dict create]
