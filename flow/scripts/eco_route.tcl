@@ -76,12 +76,12 @@ if {$changed == 0 && $changed_nets == 0 && $unrouted == 0} {
 # gave the closed paths new routes and cost 35 ps of setup at SS (r13). The
 # grid's special wires stay.
 #
-# The incremental global route leaves a net whose pins lie within a few
-# routing cells without guides (160 nets of r14's ECO, all under 4 um from
-# end to end), where the flow's full global route gives it a few cells on
-# the lower layers. Such a net, up to 5 um across, gets guides on M1 to M3
-# over its pins, grown by a micron on each side. A longer one stays without
-# and stops the session below.
+# The incremental global route leaves some short new nets without guides
+# (160 nets of r14's ECO, all under 4 um from end to end, and one of 6.6 um
+# between two hold buffers in r16's), where the flow's full global route
+# gives them a few cells on the lower layers. Such a net, up to 30 um
+# across, gets guides on M1 to M3 over its pins, grown by a micron on each
+# side. A longer one stays without and stops the session below.
 set local_layers [lmap name {M1 M2 M3} {[ord::get_db_tech] findLayer $name}]
 set grow [expr {round(1.0 * [$block getDbUnitsPerMicron])}]
 set made 0
@@ -94,7 +94,7 @@ foreach net $signal_nets {
   set y_min [tcl::mathfunc::min {*}[lmap box $boxes {$box yMin}]]
   set x_max [tcl::mathfunc::max {*}[lmap box $boxes {$box xMax}]]
   set y_max [tcl::mathfunc::max {*}[lmap box $boxes {$box yMax}]]
-  if {$x_max - $x_min > 5 * $grow || $y_max - $y_min > 5 * $grow} {
+  if {$x_max - $x_min > 30 * $grow || $y_max - $y_min > 30 * $grow} {
     continue
   }
   foreach layer $local_layers {
