@@ -19,3 +19,24 @@ foreach net [$block getNets] {
   }
 }
 puts "final_pre_report: $renamed nets renamed apart from their instances"
+
+# supply pins of dont_touch cells
+# The scan_clk H-tree's cells are marked dont_touch in the tree stage, and
+# global_connect leaves such cells alone, so in r17 their 22 supply pins were
+# on no net although the cells sit on the rails. Nothing repairs after this
+# point, so the mark comes off any cell with a free supply pin, and the
+# final report's global_connect then ties it.
+set freed 0
+foreach inst [$block getInsts] {
+  if {![$inst isDoNotTouch]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+      $inst setDoNotTouch 0
+      incr freed
+      break
+    }
+  }
+}
+puts "final_pre_report: $freed dont_touch cells freed for global_connect"
