@@ -10,9 +10,10 @@ blocks every layer from M1 to M9, so no chip wire may cross it. Ports,
 registers and protocols are specified in the interface specification, and
 the arithmetic, floorplan and clock structure in the specification.
 
-The figures below come from run r14, which built both levels from a clean
-checkout of the release. ``mce_site`` is signed off. ``mce_top`` is not
-signed off yet (see Open items).
+The partition's figures below come from run r14, which built both levels
+from a clean checkout, and the top's from run r17, which rebuilt the top
+from r14's placement on the same partition views. ``mce_site`` is signed
+off. ``mce_top`` is not signed off yet (see Open items).
 
 Views
 -----
@@ -82,8 +83,7 @@ budgets. A chip flow without that file must replace each
 (see Port budgets). The ``*.flow.sdc`` files are the flow's own, with the
 test inputs left free, and are not meant for sign-off.
 
-The views of both levels were built in run r14, and ``make views`` then
-collected them with the constraints into ``build/views``.
+The partition's views were built in run r14 and the top's in run r17.
 
 Pins
 ----
@@ -152,7 +152,7 @@ Clocks
 ------
 
 Every clock is propagated. The table gives each clock's arrival at its
-registers' clock pins, counted from its port, in run r14. The ``core_clk``
+registers' clock pins, counted from its port, in run r17. The ``core_clk``
 figures come from flat timing of the routed top with its four partitions,
 whose mean is taken midway between early and late arrival over every clock
 pin. The other clocks' figures come from the top's clock report, which sees
@@ -170,13 +170,13 @@ arrivals.
    * - ``core_clk``
      - north
      - 5,109 pins in the top and 3,665 in each partition
-     - mean 405.7, latest 466.5
-     - mean 261.9, latest 312.8
+     - mean 427.0, latest 489.8
+     - mean 272.1, latest 314.4
    * - ``hclk``
      - north
      - 85 pins in the top
-     - 418.1 to 420.3
-     - 210.8 to 212.6
+     - 433.3 to 435.5
+     - 219.3 to 221.2
    * - ``site_clkP``
      - south, in site group P
      - 327 pins in partition P
@@ -188,17 +188,17 @@ that the slice's registers match the neighbouring slices and the equalizer.
 Every slice is the same block, so slices stay matched as long as the chip
 feeds their ``core_clk`` ports with equal delay. The equalizer's registers
 must be balanced to this slice's mean, because the egress budget counts from
-it. Within the slice the partitions' registers see ``core_clk`` 356.5 to
-464.1 ps after the port at SS (early to late), and the top's own 319.3 to
-466.5 ps, so the late arrivals spread by 101.4 ps, just over the 100 ps
-allowed (see Open items).
+it. Within the slice the partitions' registers see ``core_clk`` 386.1 to
+477.6 ps after the port at SS (early to late), and the top's own 350.5 to
+489.8 ps, so the late arrivals spread by 89.6 ps against the 100 ps
+allowed.
 
 The site clocks are independent lane clocks of 390.625 MHz +/-100 ppm. They
 need no relation to each other or to ``core_clk``, and each crosses into
 ``core_clk`` only in its partition's elastic buffer. ``hclk`` is the fabric
 clock, 400 MHz, and crosses only in the configuration bridge. In ``shift``
-``scan_clk`` reaches the top's registers at a mean of 477.0 ps at SS
-and 290.1 ps at FF (sign-off figures).
+``scan_clk`` reaches the top's registers at a mean of 484.8 ps at SS
+and 295.5 ps at FF (sign-off figures).
 
 Port budgets
 ------------
@@ -217,7 +217,7 @@ a minimum delay of 0 ps, so hold is checked with nothing outside.
    * - ports
      - clock
      - input / output budget (ps)
-     - counts from, at SS / FF (r14)
+     - counts from, at SS / FF (r17)
    * - ``sP_axis_*`` (ingress)
      - ``site_clkP``
      - 1150 / 1150
@@ -225,11 +225,11 @@ a minimum delay of 0 ps, so hold is checked with nothing outside.
    * - ``m_axis_*`` (egress)
      - ``core_clk``
      - 355 / 355
-     - the top's mean, 405.4 / 256.6 ps after the port
+     - the top's mean, 427.9 / 268.1 ps after the port
    * - ``ahb_*``
      - ``hclk``
      - 1375 / 1375
-     - the top's mean, 389.5 / 197.7 ps after the port
+     - the top's mean, 403.6 / 205.7 ps after the port
    * - ``scan_in``, ``scan_out`` in ``func``
      - the chain's clock
      - 440 / 440
@@ -237,7 +237,7 @@ a minimum delay of 0 ps, so hold is checked with nothing outside.
    * - every port in ``shift``
      - ``scan_clk``
      - 3000 / 3000
-     - the top's mean, 477.0 / 290.1 ps after the port
+     - the top's mean, 484.8 / 295.5 ps after the port
 
 The top has no register on a site clock, because each site clock has only a
 port buffer in the top before its partition. The top's sign-off sees the
@@ -342,11 +342,11 @@ The power is the sign-off figure from the testbench's sustained workload
      - 0.40% (``VSS``) against 0.5%
      - r14
    * - ``mce_top``, whole slice
-     - 218.8
-     - four partitions 157.6, covariance SRAMs 42.9, the top's clock,
-       registers and logic 18.3
+     - 219.0
+     - four partitions and covariance SRAMs 200.5, the top's clock,
+       registers and logic 18.4
      - 2.04% (``VDD``, 14.3 mV) and 1.94% (``VSS``) against 2.5%
-     - r14
+     - r17
 
 The drop budget is 3% of the supply, shared as 0.5% inside each partition
 and 2.5% in the top.
@@ -362,7 +362,7 @@ unconnected. The slice has 24 chains (``scan_in[c]`` to ``scan_out[c]``)
 and 20,934 scan flops, and each chain stays in one clock domain. The
 lengths come from the chain reports of the flow's tree stage, where the
 chains are ordered by clock leaf (``build/mce_site/scan_chains.rpt`` and
-``build/mce_top/scan_chains.rpt`` of run r14).
+``build/mce_top/scan_chains.rpt`` of runs r14 and r17).
 
 .. list-table::
    :header-rows: 1
@@ -410,7 +410,7 @@ longest chains set the shift time: 1,215 ``scan_clk`` cycles, 12.15 us at
 one flop of that length, so the shift time is not set by a few long
 chains, and the top's chains are shorter because each partition's port
 count fixes its chains. ``make scan-sim-final`` shifted 1,471 cycles
-through all 24 chains of the r14 netlists and found every chain at its
+through all 24 chains of the r17 netlists and found every chain at its
 length and polarity.
 
 Estimates
@@ -429,21 +429,12 @@ Open items
 ----------
 
 The top is routed to GDS and has run the whole sign-off, which ended
-``SIGNOFF OPEN`` with 26 checks passed and ``rtl``, ``slack``,
-``clocks`` and ``electrical`` open (run r14). Every miss stands in ``signoff/pending``.
-Those that an integrator sees are these:
+``SIGNOFF OPEN`` with 28 checks passed and ``slack`` and ``electrical``
+open (run r17). Every miss stands in ``signoff/pending``. Those that an
+integrator sees are these:
 
-* Setup at SS misses by 27.6 ps inside the top, on paths from the egress
+* Setup at SS misses by 21.2 ps inside the top, on paths from the egress
   store's word select to the output FIFO. The egress outputs meet their
   355 ps budget.
-* The ``core_clk`` skew across the hierarchy is 101.4 ps at SS against
-  100 ps. Insertion is within its 600 ps.
-* The egress data reach their output buffers with up to 0.416 ns of slew
-  against 0.32 ns, on 25 pins at SS.
-* In ``shift`` at FF, flat timing misses hold by up to 38.8 ps at ten
-  synchronizer inputs in the partitions, and the top's own run by 5.8 ps in
-  the configuration bridge. ``scan_out[2]`` misses its functional output
-  budget by 5.4 ps.
-* Sign-off's comparison of the top's netlist with its RTL stands open as a
-  fault of the command. A lockstep simulation of the RTL against both final
-  netlists stands in and found no difference.
+* 20 pins inside the top, the loads of one select net, have up to
+  0.457 ns of slew against 0.32 ns at SS.

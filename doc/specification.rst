@@ -508,19 +508,39 @@ its mean, and every ``core_clk`` register is reached by 580 ps from the port.
 The SRAM clock pins are taken off the macro tree and hung on the register
 tree after clock tree synthesis.
 
-In the top, the H-tree's root, two branch buffers and a tap buffer above
-each partition's ``core_clk`` pin are placed by our own script, in SLVT,
-with the scan clock mux beside the root. The top's registers hang on six
-trees: one in each of four regions of the band, split at the branch buffers
-and the root, and one for each lane's registers between the branch buffers,
-whose column in the SRAMs' pin channel stays with its region. Each tree is
-delayed by buffers ahead of its root, and its root buffer is sized, until
-its mean arrival meets the partitions' mean. The covariance SRAMs are
-clocked about 90 ps ahead of their registers. Their inputs have over
-360 ps of setup slack, and at the registers' arrival hold repair needed
-about 8,700 buffers that no longer fitted beside the lanes. The ``hclk``
-tree is delayed to ``core_clk``'s mean for the same reason, since both
-clocks become ``scan_clk`` in shift.
+In the top, the H-tree's root, a repeater halfway along each half of the
+trunk, two branch buffers and a tap buffer above each partition's
+``core_clk`` pin are placed by our own script, in SLVT, with the scan clock
+mux beside the root. The repeaters keep each trunk wire to 56 um, so that a
+different routing layer on one half moves its branch by a few ps only. The
+top's registers hang on six trees: one in each of four regions of the band,
+split at the branch buffers and the root, and one for each lane's registers
+between the branch buffers, whose column in the SRAMs' pin channel stays
+with its region. Each
+tree is delayed by buffers ahead of its root, and its root buffer is sized,
+until its mean arrival meets the partitions' mean. The covariance SRAMs are
+clocked ahead of their registers, by 31 to 46 ps at SS on the final layout
+(run r17), mid-way between early and late arrival. Their inputs have over 360 ps of setup slack, and at the registers'
+arrival hold repair needed about 8,700 buffers that no longer fitted beside
+the lanes. The ``hclk`` tree is delayed to ``core_clk``'s mean for the same
+reason, since both clocks become ``scan_clk`` in shift.
+
+In shift, ``scan_clk`` reaches a partition's ``core_clk`` pin through the
+mux and the H-tree, and its ``scan_clk`` pin, which clocks the site
+registers through the partition's own mux, through a second H-tree of the
+same cells and wire beside the first. Two buffers at its start stand for the
+gate and mux on the ``core_clk`` side. Both pins of a partition then see
+the same edge, as in the partition's own sign-off, and the site-to-core
+synchronizer inputs keep their hold margin in flat timing.
+
+The tree is built on placement parasitics, and routing moves its branches
+apart by up to 30 ps. The top's ECO stage therefore measures the clock on
+the extracted layout and corrects it before its repair: each H-tree tap
+that reaches its partition early gets a smaller buffer, each register tree
+that is early gets buffers ahead of its root, each SRAM more than 45 ps
+ahead of its tree's mean gets buffers ahead of its own, and a register
+clock pin with over 60 ps of slew at SS moves to the nearest leaf of its
+tree.
 
 Each ``site_clk`` enters at the south edge under its partition and has only a
 port buffer in the top. Its tree in the partition keeps to 80 ps of skew and

@@ -172,6 +172,33 @@ estimates. Hold is at FF.
      - 0
      - 0
      - 30,563 cells, 78.7% with the partitions
+   * - r15
+     - ``mce_top``
+     - ECO stage on r14's routed top, routed on the kept guides
+     - -20.3 (estimate)
+     - -628
+     - +18.6
+     - 0
+     - 0
+     - 758 cells added, resized or moved
+   * - r16
+     - ``mce_top``
+     - GDS before the ECO, the egress unit on one register tree
+     - -75.0 (estimate)
+     - -1,558
+     - +8.5
+     - 0
+     - 0
+     - 30,519 cells
+   * - r17
+     - ``mce_top``
+     - GDS after the ECO stage, on r14's partition, whole sign-off open
+     - -21.2 (estimate)
+     - -273
+     - +17.7
+     - 0
+     - 0
+     - 31,263 cells, 78.7% with the partitions
 
 The function checks (r04) have their own record: 100% of lines and
 branches at both levels, 100% of mutants caught. The RTL is frozen at the

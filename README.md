@@ -11,7 +11,7 @@ covariance to the equalizer on a 128-bit AXI4-Stream.
 
 ![routed mce_top](doc/images/mce_top_routing.png)
 
-The picture shows the routed top of run r14: the four partitions in a row
+The picture shows the routed top of run r17: the four partitions in a row
 along the south edge, the egress stream in the centre channel, and the six
 covariance SRAMs as three facing pairs along the north edge with the lanes
 and the control between them. The partition alone and both levels' clock
@@ -29,67 +29,59 @@ Gray bus report (`doc/gray_buses.rst`), the ppm and skew simulation
 
 `mce_site` is **signed off**: `SIGNOFF PASS mce_site: 30 passed` (run r14).
 `mce_top` is **not signed off**. Its whole sign-off run ended
-`SIGNOFF OPEN`, and the project's own clock and flat timing reports fail
-(run r14). Every miss stands in `signoff/pending` with its figure and cause,
-so `signoff run --release` has not been run.
+`SIGNOFF OPEN`, and the project's flat timing fails at SS in `func` by
+21.3 ps of setup (run r17). Every miss stands in `signoff/pending` with
+its figure and cause, so `signoff run --release` has not been run.
 
-The closing run r14 rebuilt both levels in a clean checkout of commit
-086fd93, the top on the rebuilt partition's views. The steps of
-`make signoff` ran one by one there: `make mce_site-signoff NUM_CORES=6`,
-`make mce_top-final mce_top-views NUM_CORES=8`, then the top's sign-off
-run as `make mce_top-signoff` runs it, with `--record`, at commit d2b8cad,
-whose later changes touch no stage input (the top's committed abstracts,
-the open items and documents), and `make reports`, `make lockstep-final`,
-`make check-selftest-final`, `make xcheck-final` and `make scan-sim-final`.
-`make signoff` has not run as one command.
+The partition is r14's, which rebuilt both levels in a clean checkout of
+commit 086fd93. Run r17 rebuilt the top from r14's placement on those
+partition views, in a checkout of the commit "Top clock: H-tree trunk
+repeaters, a scan_clk H-tree for the partitions, and the ECO stage in the
+top's flow" with the two flow commits after it (ECO guides, supply pins of
+dont_touch cells), as `make mce_top-final mce_top-views NUM_CORES=8`,
+then `make abstracts` and the top's sign-off as `make mce_top-signoff`
+runs it, with `--record`. The project's reports, the lockstep, four-state
+and scan shift simulations ran on r17's final databases. `make signoff`
+has not run as one command.
 
-| target | limit | measured (run r14) |
+| target | limit | measured (`mce_site` r14, `mce_top` r17) |
 |---|---|---|
 | `mce_site` setup and hold | slack 0 at SS and FF | +28.4 ps setup at SS, +10.8 ps hold at FF (estimate) |
-| `mce_top` setup and hold | slack 0 at SS and FF | **-27.6 ps** setup at SS (TNS -1,393 ps), hold +13.6 ps at FF in func and **-5.8 ps** in shift (estimate) |
+| `mce_top` setup and hold | slack 0 at SS and FF | **-21.2 ps** setup at SS (TNS -273 ps), hold +17.7 ps at FF in func and +19.0 ps in shift (estimate) |
 | throughput, lane-cycles per DMRS symbol | 27,648 | 13,824 cycles x 2 lanes = 27,648 (bench `test=workload`) |
 | required ppm and skew simulation | under 50,000 cycles, no overflow, output as the model | 35,786 cycles, fill 0 to 57 of 64, output equal, on the RTL and both final netlists |
 | partition utilization | 54% | 53.2% routed |
 | channels between partitions | 12 um | 11.868 um |
 | Gray bus delay and spread | 600 ps, 150 ps | 312.8 ps, 35.5 ps (every bus of all four instances) |
 | `mce_site` skew and insertion | 80 ps, 350 ps | `core_clk` 30.1 and 290.8 ps, `site_clk` 14.9 and 196.3 ps at SS |
-| core_clk skew and insertion across the hierarchy | 100 ps, 600 ps from the port | **101.4 ps**, 466.5 ps (flat timing at SS), 89.3 and 312.8 ps at FF |
-| flat timing of the whole slice | slack 0 in both modes at SS and FF | func SS **-27.6 ps** setup, shift FF **-38.8 ps** hold, the other sessions met |
-| SLVT share | 32% | 5.4% (`mce_site`), 1.0% (`mce_top`) |
+| core_clk skew and insertion across the hierarchy | 100 ps, 600 ps from the port | 89.6 ps, 489.8 ps (flat timing at SS), 68.6 and 314.4 ps at FF |
+| flat timing of the whole slice | slack 0 in both modes at SS and FF | func SS **-21.3 ps** setup, the other sessions met (shift FF hold +9.6 ps) |
+| SLVT share | 32% | 5.4% (`mce_site`), 1.5% (`mce_top`) |
 | static IR drop | 0.5% partition, 2.5% top | 0.40% (`mce_site`), VDD 2.04% and VSS 1.94% (`mce_top`), estimates |
-| slew, capacitance, fanout | the library's limits | `mce_site` within, `mce_top` **25 pins** over the slew limit at SS (10 at FF) |
-| power, sustained workload | none | 39.4 mW each partition, 218.8 mW the slice (estimates) |
+| slew, capacitance, fanout | the library's limits | `mce_site` within, `mce_top` **20 pins** over the slew limit at SS (19 at FF) |
+| power, sustained workload | none | 39.4 mW each partition, 219.0 mW the slice (estimates) |
 | mutants caught | 26 of 30, 14 of 20 in control | 100% and 95% (`mce_top`), 100% and 85% (`mce_site`) |
 | line and branch coverage | 90% | 100% and 100% at both levels, two reasoned exclusions |
-| cells | 25,000 a partition and 18,000 the top, planned | 37,611 a partition at synthesis (40,573 placed), 26,895 the top at two lanes at synthesis (30,563 placed) |
+| cells | 25,000 a partition and 18,000 the top, planned | 37,611 a partition at synthesis (40,573 placed), 26,895 the top at two lanes at synthesis (31,263 placed) |
 
 The SRAM and register file views exist at the typical corner only, so every
 timing, power and drop figure that passes through them is an estimate.
 
 ### What is open
 
-* Setup at SS misses by 27.6 ps at 146 endpoints, on paths from the egress
-  store's word select (`u_egress.data_sram[0]`, 75 loads) into the output
-  FIFO. Its launch hangs on an east register tree 52 ps later than the west
-  tree that captures, and the select's wire across the band takes 170 ps.
-* `core_clk` skew across the hierarchy is 101.4 ps at SS against 100 ps,
-  from the top's registers alone (365.1 to 466.5 ps late arrival).
-* In flat timing of `shift` at FF, ten site-to-core synchronizer inputs
-  miss hold by up to 38.8 ps. In the top `scan_clk` reaches a partition's
-  `scan_clk` pin about 70 ps before it reaches the partition's `core_clk`
-  pin through the H-tree, which the partition alone does not see.
-* The egress data nets run the 165 um of the centre channel to the output
-  buffers at the pins without a repeater, so 25 pins are over the 0.32 ns
-  slew limit at SS (worst 0.416 ns at `m_axis_tdata[32]`). One clock pin
-  reads 65.7 ps of slew at TT against 60 ps.
-* In `scan_clk` shift, hold at FF misses by 5.8 ps at four registers of the
-  configuration bridge, and `scan_out[2]` misses its functional output
-  budget by 5.4 ps.
-* The ECO stage (`make mce_top-eco`, record r13) mended the slew at FF and
-  the hold, but it routes the whole top again and lost 35 ps of setup at SS,
-  so it is not in the path of `make signoff`.
-* Sign-off's RTL comparison is open as a fault of the command, with the
-  lockstep simulation standing in (see below).
+* Setup at SS misses by 21.2 ps at 24 endpoints, on paths from the egress
+  store's word select (`u_egress.data_sram[1]`) into the output FIFO: an
+  815 ps data path across the band from the west register tree to the
+  east one. Three attempts have not closed it (records r14, r16, r17).
+* 20 pins are over the 0.32 ns slew limit at SS (worst 0.457 ns), the
+  loads of one select net whose buffer drives 22 gates over 78 um.
+
+Closed in r17: the `core_clk` skew across the hierarchy (89.6 ps against
+100 ps, from 101.4), flat shift hold at FF (+9.6 ps, from -38.8 ps), the
+top's shift hold and `scan_out[2]` output budget, the clock pin slew at TT
+(44.9 ps against 60), the top's clock report at SS, and sign-off's RTL
+comparison. The ECO stage is now part of `make mce_top-final` (records
+r15 and r17).
 
 ## Building and testing
 
@@ -109,7 +101,7 @@ a six-thread partition build.
 | `make mce_site-timing` | placed timing report and picture |
 | `make mce_site-final`, `make mce_site-views` | the partition to GDS, then its abstract, Liberty per corner and netlist |
 | `make mce_top-final`, `make mce_top-views` | the top to GDS on the routed partition's views, then its own views |
-| `make LEVEL-eco` | the ECO stage on the routed database, in `build/LEVEL_eco` |
+| `make mce_top-eco` | the top's ECO stage on its routed database (`5_eco.odb`), which `make mce_top-final` runs ahead of the final stage |
 | `make views` | every hand-off view of both levels in `build/views` |
 | `make abstracts` | copies the rebuilt LEF and Liberty of both levels to `views/` |
 | `make signoff` | both levels from a clean checkout, `signoff run` at each, then the project's own reports |
@@ -127,13 +119,12 @@ the lockstep simulation. No constraint sets a clock-path transition limit,
 so there is no clock-pin slew report. The sign-off command's electrical
 check holds every pin to the library's slew limit.
 
-Sign-off's comparison of the top's netlist with its RTL (`rtl`) does not
-pair the registers that flat synthesis merged across modules, so it stands
-in `signoff/pending` as a fault of the command. The lockstep simulation
-(`make lockstep-final`) stands in for it: the RTL top and both final
-netlists run the bench side by side from equal start states and are
-compared on every clock edge at the top's outputs and at the pins of each
-partition and each covariance SRAM (run r12).
+Sign-off's comparison of the top's netlist with its RTL (`rtl`) passed in
+run r17 (signoff 1.6d), where r12 and r14 had left 393 registers unpaired.
+The lockstep simulation (`make lockstep-final`) still runs beside it: the
+RTL top and both final netlists run the bench side by side from equal
+start states and are compared on every clock edge at the top's outputs and
+at the pins of each partition and each covariance SRAM (runs r12 and r17).
 
 Each flow stage runs again when the content of its inputs changes, not
 their dates: the Makefile keeps an md5 stamp of each stage's inputs in
