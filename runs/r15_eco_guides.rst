@@ -1,5 +1,5 @@
 r15: the ECO stage on kept guides, with a clock session, on r14's top
-====================================================================
+=====================================================================
 
 r13 showed that an ECO which routes the whole top again from a new global
 route loses the setup that the flow had closed (-27.6 to -62.6 ps at SS on

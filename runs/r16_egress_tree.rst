@@ -1,5 +1,5 @@
 r16: trunk repeaters, the scan_clk H-tree, and the egress unit on one tree
-========================================================================
+==========================================================================
 
 The top was built again from r14's placement with three changes to
 ``top_cts_pre.tcl``, each aimed at one of r14's misses (5 threads, in

@@ -1,5 +1,5 @@
 r17: the top with trunk repeaters, the scan_clk H-tree and the ECO stage
-=======================================================================
+========================================================================
 
 The top was built again from r14's placement on r14's partition views,
 with the trunk repeaters and the ``scan_clk`` H-tree of r16, the egress
