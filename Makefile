@@ -8,6 +8,11 @@
 FLOW_HOME ?= /opt/orfs/flow
 BUILD ?= build
 NUM_CORES ?= 4
+
+# Threads of each level's flow, pinned because placement, repair and routing
+# give a different result at another thread count. NUM_CORES sets the rest.
+FLOW_CORES_mce_site = 6
+FLOW_CORES_mce_top = 8
 PYTHON ?= python3
 
 export TMPDIR = /tmp
@@ -26,7 +31,7 @@ orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk \
 	WORK_HOME=$(call work,$(1)) \
 	SITE_VIEWS=$(call work,mce_site) \
-	NUM_CORES=$(NUM_CORES)
+	NUM_CORES=$(FLOW_CORES_$(1))
 
 .PHONY: all synth floorplan place cts route final ci ci-place check-floorplan check-selftest scan-sim cases clean
 all: place
@@ -74,7 +79,7 @@ $(1)-place: $(BUILD)/$(1)/3_place.odb
 $(BUILD)/$(1)/1_synth.v: $(STAMPS)/$(1).synth.md5
 	$(call orfs,$(1)) clean_synth
 	$(call orfs,$(1)) DONT_USE_CELLS="$(SYNTH_DONT_USE)" synth
-	SCAN_ODB=$(call results,$(1))/1_synth.odb openroad -exit -no_splash -threads $(NUM_CORES) \
+	SCAN_ODB=$(call results,$(1))/1_synth.odb openroad -exit -no_splash -threads $(FLOW_CORES_$(1)) \
 		flow/scripts/scan_replace.tcl > $(call work,$(1))/scan_replace.log 2>&1 \
 		|| { tail -20 $(call work,$(1))/scan_replace.log; exit 1; }
 	tail -1 $(call work,$(1))/scan_replace.log
