@@ -46,6 +46,70 @@ foreach inst [$block getInsts] {
 }
 puts "eco_repair: $shift_buffers cells from the shift session"
 
+# wide nets
+# repair_design sees a new net without wires (EST-0027), so on a net whose
+# loads spread far it sizes the driver up, and the wire's resistance keeps
+# the far loads' slew over the limit after routing. Such a net, found by its
+# extracted slew, gets its loads split into groups along its long side, each
+# group behind a buffer at its centre.
+proc eco_split_wide_nets {slew_limit min_loads group_um group_loads} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set nets {}
+  foreach pin [get_pins -hierarchical *] {
+    if {[get_property $pin direction] eq "input" && [get_property $pin slew_max] > $slew_limit} {
+      set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
+      if {[eco_signal_net $net] && [$net getSigType] ne "CLOCK"} {
+        dict set nets [$net getName] $net
+      }
+    }
+  }
+  set count 0
+  dict for {name net} $nets {
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lassign [$iterm getAvgXY] found x y
+        lappend loads [list "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" $x $y]
+      }
+    }
+    if {[llength $loads] < $min_loads || [llength [$net getBTerms]] > 0} {
+      continue
+    }
+    set xs [lsort -integer [lmap load $loads {lindex $load 1}]]
+    set ys [lsort -integer [lmap load $loads {lindex $load 2}]]
+    set axis [expr {[lindex $xs end] - [lindex $xs 0] >= [lindex $ys end] - [lindex $ys 0] ? 1 : 2}]
+
+    set groups {}
+    set group {}
+    foreach load [lsort -integer -index $axis $loads] {
+      if {[llength $group] > 0 && ([lindex $load $axis] - [lindex $group 0 $axis] > $group_um * $dbu ||
+          [llength $group] >= $group_loads)} {
+        lappend groups $group
+        set group {}
+      }
+      lappend group $load
+    }
+    lappend groups $group
+    if {[llength $groups] < 2} {
+      continue
+    }
+    foreach group $groups {
+      set x [expr {[tcl::mathop::+ {*}[lmap load $group {lindex $load 1}]] / double([llength $group]) / $dbu}]
+      set y [expr {[tcl::mathop::+ {*}[lmap load $group {lindex $load 2}]] / double([llength $group]) / $dbu}]
+      insert_buffer -net [get_nets $name] -buffer_cell BUFx4f_ASAP7_75t_L \
+        -load_pins [get_pins [lmap load $group {lindex $load 0}]] \
+        -location [list $x $y] -buffer_name eco_split_$count -net_name eco_split_net_$count
+      incr count
+    }
+    puts "eco_repair: $name split into [llength $groups] groups of its [llength $loads] loads"
+  }
+  return $count
+}
+
+set slew_limit [expr {320.0 * (100 - $::env(SLEW_MARGIN)) / 100}]
+puts "eco_repair: [eco_split_wide_nets $slew_limit 8 20 16] buffers on wide nets"
+
 # each repair only from a violation, as in the shift session
 set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
 if {$electrical > 0} {
