@@ -152,11 +152,12 @@ $(BUILD)/$(1)/6_final.gds: $(BUILD)/$(1)/$(if $(5),5_eco.odb,5_route.odb) $(STAM
 # The configurations name the files under build/, so another BUILD gets a copy
 # with its own paths, under the level's name, which the open items use. The
 # partition is signed off ahead of the top, whose check of the levels reads
-# the partition's report.
+# the partition's report. SIGNOFF_FLAGS=--record writes the run's figures to
+# runs/signoff.csv.
 $(1)-signoff: $(BUILD)/$(1)/6_final.gds $(BUILD)/$(1)/views.done
 	sed -e 's|"build/|"$(BUILD)/|g' $(if $(4),-e '/mce_site_slow.lib/a report = "$(BUILD)/signoff/mce_site/report.json"') \
 		signoff/$(1).toml > $(BUILD)/$(1).toml
-	signoff run $(BUILD)/$(1).toml -j $(NUM_CORES) --out $(BUILD)/signoff/$(1)
+	signoff run $(BUILD)/$(1).toml -j $(NUM_CORES) --out $(BUILD)/signoff/$(1) $(SIGNOFF_FLAGS)
 
 $(1)-check: $(BUILD)/$(1)/3_place.odb
 	$(PYTHON) scripts/check_floorplan.py --legal --level $(1) --config flow/$(1)/config.mk \
