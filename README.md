@@ -142,7 +142,16 @@ be a link to a cache folder.
 The RTL is frozen as of the commit "Pipeline the aligner, the lane operands
 and the grid reader's word select". A later RTL change needs a reason from
 a report, a review or a failing test, named in its commit message. Line and
-branch coverage at both levels runs in CI from the freeze on.
+branch coverage at both levels runs in CI from the freeze on. One change
+followed: the egress unit's store word select became one select register
+for each covariance SRAM (commit "Egress: a one-hot select register for
+each covariance SRAM's read word"), from run r17's setup report, with no
+change of cycles.
+
+Each level's flow runs on a fixed number of threads (`FLOW_CORES_mce_site`
+= 6 and `FLOW_CORES_mce_top` = 8 in the Makefile), since placement, repair
+and routing give a different layout at another count. `NUM_CORES` sets the
+threads of the sign-off runs and the own reports.
 
 ## Layout of the repository
 
