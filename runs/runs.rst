@@ -199,6 +199,15 @@ estimates. Hold is at FF.
      - 0
      - 0
      - 31,263 cells, 78.7% with the partitions
+   * - r18
+     - ``mce_top``
+     - ECO stage on r17's routed top, with the wide-net split
+     - -16.8 (estimate)
+     - -194
+     - +17.5
+     - 0
+     - 0
+     - 41 buffers on ten wide nets
 
 The function checks (r04) have their own record: 100% of lines and
 branches at both levels, 100% of mutants caught. The RTL is frozen at the
