@@ -492,11 +492,7 @@ filled the centre channel with egress logic, whose nets could only leave
 sideways over the partitions, where no horizontal layer is free. The west
 SRAM group is the east group's mirror image, so that both lanes and their
 first SRAMs stand next to the middle and no read data crosses another SRAM
-on its way to the egress mux. The mux has one select register for each
-SRAM, set when the word comes from that SRAM, so that each select stays beside
-its SRAM's read data and only the chosen word crosses the band to the
-output FIFO. A single binary select had to reach all six SRAMs first, and
-missed setup by 21 ps in run r17.
+on its way to the egress mux.
 
 Clock structure
 ---------------

@@ -57,7 +57,6 @@ module egress (
   logic            low_valid;
   logic            high_valid;
   logic [2:0]      data_sram;
-  logic [5:0]      data_select;
   logic [5:0]      data_prb;
   logic [239:0]    store_word;
 
@@ -165,20 +164,12 @@ module egress (
     access_prb <= store_prb;
     if (access_valid) begin
       data_sram <= access_sram;
-      data_select <= 6'b000001 << access_sram;
       data_prb <= access_prb;
     end
   end
 
   // beat format
-  // The six SRAMs span the band, so each gets its own select register
-  // beside its read data, and only the chosen word crosses to the FIFO.
-  always_comb begin
-    store_word = '0;
-    for (int sram = 0; sram < 6; sram++) begin
-      store_word = store_word | (store_rdata[256*sram +: 240] & {240{data_select[sram]}});
-    end
-  end
+  assign store_word = store_rdata[256*data_sram +: 240];
   assign fifo_write = est_valid || est_second || low_valid || high_valid;
 
   always_comb begin

@@ -143,10 +143,10 @@ The RTL is frozen as of the commit "Pipeline the aligner, the lane operands
 and the grid reader's word select". A later RTL change needs a reason from
 a report, a review or a failing test, named in its commit message. Line and
 branch coverage at both levels runs in CI from the freeze on. One change
-followed: the egress unit's store word select became one select register
-for each covariance SRAM (commit "Egress: a one-hot select register for
-each covariance SRAM's read word"), from run r17's setup report, with no
-change of cycles.
+was made and taken back: a select register for each covariance SRAM in
+the egress unit, from run r17's setup report. Its top needed 17% more wire
+and overflowed at global route (run r19), so the RTL is again the frozen
+one.
 
 Each level's flow runs on a fixed number of threads (`FLOW_CORES_mce_site`
 = 6 and `FLOW_CORES_mce_top` = 8 in the Makefile), since placement, repair
