@@ -208,6 +208,15 @@ estimates. Hold is at FF.
      - 0
      - 0
      - 41 buffers on ten wide nets
+   * - r19
+     - ``mce_top``
+     - global route, stopped with overflow (select registers, taken back)
+     - -36.4 (after the tree, estimate)
+     - -1,817
+     -
+     - 13,451 after two iterations
+     -
+     - 530,848 um of wire against 453,953
 
 The function checks (r04) have their own record: 100% of lines and
 branches at both levels, 100% of mutants caught. The RTL is frozen at the
