@@ -97,12 +97,25 @@ proc eco_split_wide_nets {slew_limit min_loads group_um group_loads} {
     foreach group $groups {
       set x [expr {[tcl::mathop::+ {*}[lmap load $group {lindex $load 1}]] / double([llength $group]) / $dbu}]
       set y [expr {[tcl::mathop::+ {*}[lmap load $group {lindex $load 2}]] / double([llength $group]) / $dbu}]
-      insert_buffer -net [get_nets $name] -buffer_cell BUFx4f_ASAP7_75t_L \
-        -load_pins [get_pins [lmap load $group {lindex $load 0}]] \
+      # Each pin is found by its own name, since a list of names as one
+      # string doubles the escapes of their brackets.
+      set pins {}
+      foreach load $group {
+        set pin [get_pins -quiet [lindex $load 0]]
+        if {$pin eq ""} {
+          error "eco_repair: load [lindex $load 0] of $name not found"
+        }
+        lappend pins $pin
+      }
+      insert_buffer -net [get_nets $name] -buffer_cell BUFx4f_ASAP7_75t_L -load_pins $pins \
         -location [list $x $y] -buffer_name eco_split_$count -net_name eco_split_net_$count
       incr count
     }
     puts "eco_repair: $name split into [llength $groups] groups of its [llength $loads] loads"
+  }
+  set inserted [llength [lsearch -all -glob [lmap inst [$block getInsts] {$inst getName}] eco_split_*]]
+  if {$inserted != $count} {
+    error "eco_repair: $inserted of $count split buffers inserted"
   }
   return $count
 }
