@@ -43,8 +43,22 @@ The legaliser then places the new buffers, as it does the other ECO cells.
    eco_repair: net6867 split into 6 groups of its 94 loads
    eco_repair: 41 buffers on wide nets
 
-Ten nets were split. Routing on the kept guides ended with no violation
-and no antenna violation.
+Ten nets were split into 41 groups. Only 32 buffers went in, though: the
+load pins were handed to ``insert_buffer`` as one list of names, whose
+string doubled the escapes of bracketed instance names, so 159 loads were
+not found. Nine groups got no buffer and some others kept part of their
+loads on the old net, with nothing but warnings in the log:
+
+.. code-block:: text
+
+   [WARNING STA-0363] pin 'g_lane\\[0\\].u_lane.ring\\[13\\]\\[15\\]$_DFF_P_/SE' not found.
+   [WARNING RSZ-3015] insertBufferBeforeLoads: no loads specified
+
+The commit "ECO split: find each load pin by its own name, and stop when a
+load or a buffer is missing" finds each pin by its own name and stops the
+session on a missing load or buffer. On this run's database it then
+inserts all 41 buffers. The figures below are those of the 32. Routing on
+the kept guides ended with no violation and no antenna violation.
 
 Figures
 -------

@@ -207,7 +207,7 @@ estimates. Hold is at FF.
      - +17.5
      - 0
      - 0
-     - 41 buffers on ten wide nets
+     - 32 buffers on ten wide nets (41 meant)
    * - r19
      - ``mce_top``
      - global route, stopped with overflow (select registers, taken back)
