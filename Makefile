@@ -285,16 +285,17 @@ abstracts: $(BUILD)/mce_site/views.done $(BUILD)/mce_top/views.done
 
 # sign-off from a clean checkout: both levels built to GDS, the command at
 # each (the partition first, since the top's run reads its report), then the
-# project's own reports on the final databases and their self-test
+# project's own reports on the final databases and their self-test. Every
+# own check runs even after one fails, and the target fails at the end.
 .PHONY: signoff reports check-selftest-final xcheck-final scan-sim-final lockstep-final power-sources
 signoff:
 	$(MAKE) --no-print-directory mce_site-signoff
 	$(MAKE) --no-print-directory mce_top-signoff
-	$(MAKE) --no-print-directory reports
-	$(MAKE) --no-print-directory check-selftest-final
-	$(MAKE) --no-print-directory xcheck-final
-	$(MAKE) --no-print-directory scan-sim-final
-	$(MAKE) --no-print-directory lockstep-final
+	status=0; \
+	for target in reports check-selftest-final xcheck-final scan-sim-final lockstep-final; do \
+		$(MAKE) --no-print-directory $$target || status=1; \
+	done; \
+	exit $$status
 
 reports: $(BUILD)/mce_site/6_final.gds $(BUILD)/mce_top/6_final.gds
 	BUILD=$(BUILD) THREADS=$(NUM_CORES) PYTHON=$(PYTHON) scripts/final_reports.sh
