@@ -11,8 +11,9 @@ registers and protocols are specified in the interface specification, and
 the arithmetic, floorplan and clock structure in the specification.
 
 The partition's figures below come from run r14, which built both levels
-from a clean checkout, and the top's from run r17, which rebuilt the top
-from r14's placement on the same partition views. ``mce_site`` is signed
+from a clean checkout, and run r20 rebuilt the partition to the same
+views. The top's figures come from run r20 where it measured them, and
+otherwise from run r17, whose clock tree and routing r20 kept. ``mce_site`` is signed
 off. ``mce_top`` is not signed off yet (see Open items).
 
 Views
@@ -83,7 +84,7 @@ budgets. A chip flow without that file must replace each
 (see Port budgets). The ``*.flow.sdc`` files are the flow's own, with the
 test inputs left free, and are not meant for sign-off.
 
-The partition's views were built in run r14 and the top's in run r17.
+The partition's views were built in run r14 (and again, equal, in r20) and the top's in run r20.
 
 Pins
 ----
@@ -197,8 +198,8 @@ The site clocks are independent lane clocks of 390.625 MHz +/-100 ppm. They
 need no relation to each other or to ``core_clk``, and each crosses into
 ``core_clk`` only in its partition's elastic buffer. ``hclk`` is the fabric
 clock, 400 MHz, and crosses only in the configuration bridge. In ``shift``
-``scan_clk`` reaches the top's registers at a mean of 484.8 ps at SS
-and 295.5 ps at FF (sign-off figures).
+``scan_clk`` reaches the top's registers at a mean of 483.0 ps at SS
+and 294.6 ps at FF (sign-off figures, run r20).
 
 Port budgets
 ------------
@@ -217,7 +218,7 @@ a minimum delay of 0 ps, so hold is checked with nothing outside.
    * - ports
      - clock
      - input / output budget (ps)
-     - counts from, at SS / FF (r17)
+     - counts from, at SS / FF (r20)
    * - ``sP_axis_*`` (ingress)
      - ``site_clkP``
      - 1150 / 1150
@@ -225,11 +226,11 @@ a minimum delay of 0 ps, so hold is checked with nothing outside.
    * - ``m_axis_*`` (egress)
      - ``core_clk``
      - 355 / 355
-     - the top's mean, 427.9 / 268.1 ps after the port
+     - the top's mean, 427.6 / 267.8 ps after the port
    * - ``ahb_*``
      - ``hclk``
      - 1375 / 1375
-     - the top's mean, 403.6 / 205.7 ps after the port
+     - the top's mean, 405.6 / 206.3 ps after the port
    * - ``scan_in``, ``scan_out`` in ``func``
      - the chain's clock
      - 440 / 440
@@ -237,7 +238,7 @@ a minimum delay of 0 ps, so hold is checked with nothing outside.
    * - every port in ``shift``
      - ``scan_clk``
      - 3000 / 3000
-     - the top's mean, 484.8 / 295.5 ps after the port
+     - the top's mean, 483.0 / 294.6 ps after the port
 
 The top has no register on a site clock, because each site clock has only a
 port buffer in the top before its partition. The top's sign-off sees the
@@ -342,11 +343,11 @@ The power is the sign-off figure from the testbench's sustained workload
      - 0.40% (``VSS``) against 0.5%
      - r14
    * - ``mce_top``, whole slice
-     - 219.0
+     - 218.9
      - four partitions and covariance SRAMs 200.5, the top's clock,
        registers and logic 18.4
-     - 2.04% (``VDD``, 14.3 mV) and 1.94% (``VSS``) against 2.5%
-     - r17
+     - 2.04% (14.3 mV) on the worse rail against 2.5%
+     - r20
 
 The drop budget is 3% of the supply, shared as 0.5% inside each partition
 and 2.5% in the top.
@@ -410,7 +411,7 @@ longest chains set the shift time: 1,215 ``scan_clk`` cycles, 12.15 us at
 one flop of that length, so the shift time is not set by a few long
 chains, and the top's chains are shorter because each partition's port
 count fixes its chains. ``make scan-sim-final`` shifted 1,471 cycles
-through all 24 chains of the r17 netlists and found every chain at its
+through all 24 chains of the r20 netlists and found every chain at its
 length and polarity.
 
 Estimates
@@ -429,12 +430,14 @@ Open items
 ----------
 
 The top is routed to GDS and has run the whole sign-off, which ended
-``SIGNOFF OPEN`` with 28 checks passed and ``slack`` and ``electrical``
-open (run r17). Every miss stands in ``signoff/pending``. Those that an
-integrator sees are these:
+``SIGNOFF OPEN`` with 29 checks passed and ``electrical`` open (run r20).
+Every miss stands in ``signoff/pending``. Those that an integrator sees are
+these:
 
-* Setup at SS misses by 21.2 ps inside the top, on paths from the egress
-  store's word select to the output FIFO. The egress outputs meet their
-  355 ps budget.
-* 20 pins inside the top, the loads of one select net, have up to
-  0.457 ns of slew against 0.32 ns at SS.
+* One pin inside the top, the input of the ``m_axis_tdata[24]`` port
+  buffer, has 0.344 ns of slew against 0.32 ns at SS. Its output to the
+  port meets the 355 ps budget.
+* The project's flat timing misses setup at SS in ``func`` by 13.2 ps on
+  ``scan_in[13]`` and ``scan_in[14]``, which are idle in that mode. The
+  top's sign-off, which reads the partitions' Liberty views, passes them.
+* Setup inside the top meets at SS by only 1.8 ps.

@@ -520,7 +520,7 @@ with its region. Each
 tree is delayed by buffers ahead of its root, and its root buffer is sized,
 until its mean arrival meets the partitions' mean. The covariance SRAMs are
 clocked ahead of their registers, by 31 to 46 ps at SS on the final layout
-(run r17), mid-way between early and late arrival. Their inputs have over 360 ps of setup slack, and at the registers'
+(runs r17 and r20), mid-way between early and late arrival. Their inputs have over 360 ps of setup slack, and at the registers'
 arrival hold repair needed about 8,700 buffers that no longer fitted beside
 the lanes. The ``hclk`` tree is delayed to ``core_clk``'s mean for the same
 reason, since both clocks become ``scan_clk`` in shift.

@@ -217,6 +217,24 @@ estimates. Hold is at FF.
      - 13,451 after two iterations
      -
      - 530,848 um of wire against 453,953
+   * - r20
+     - ``mce_site``
+     - GDS from a clean checkout, views equal to r14's, whole sign-off passed
+     - +28.4 (estimate)
+     - 0
+     - +10.8
+     - 0
+     - 0
+     - 40,573 cells, 53.2% routed
+   * - r20
+     - ``mce_top``
+     - GDS after the ECO with the whole split, whole sign-off open
+     - +1.8 (estimate)
+     - 0
+     - +16.5
+     - 0
+     - 0
+     - 31,295 cells, 78.7% with the partitions
 
 The function checks (r04) have their own record: 100% of lines and
 branches at both levels, 100% of mutants caught. The RTL is frozen at the

@@ -11,7 +11,7 @@ covariance to the equalizer on a 128-bit AXI4-Stream.
 
 ![routed mce_top](doc/images/mce_top_routing.png)
 
-The picture shows the routed top of run r17: the four partitions in a row
+The picture shows the routed top of run r20: the four partitions in a row
 along the south edge, the egress stream in the centre channel, and the six
 covariance SRAMs as three facing pairs along the north edge with the lanes
 and the control between them. The partition alone and both levels' clock
@@ -27,61 +27,64 @@ Gray bus report (`doc/gray_buses.rst`), the ppm and skew simulation
 (`doc/ppm_simulation.rst`) and the integration notes
 (`doc/integration.rst`).
 
-`mce_site` is **signed off**: `SIGNOFF PASS mce_site: 30 passed` (run r14).
-`mce_top` is **not signed off**. Its whole sign-off run ended
-`SIGNOFF OPEN`, and the project's flat timing fails at SS in `func` by
-21.3 ps of setup (run r17). Every miss stands in `signoff/pending` with
-its figure and cause, so `signoff run --release` has not been run.
+`mce_site` is **signed off**: `SIGNOFF PASS mce_site: 29 passed` (run
+r20, the same layout as r14). `mce_top` is **not signed off**. Its whole
+sign-off run ended `SIGNOFF OPEN` on one pin over the slew limit, and
+setup and hold now pass at every corner (run r20). The project's flat
+timing fails at SS in `func` by 13.2 ps of setup on two test input ports.
+Every miss stands in `signoff/pending` with its figure and cause, so
+`signoff run --release` has not been run.
 
-The partition is r14's, which rebuilt both levels in a clean checkout of
-commit 086fd93. Run r17 rebuilt the top from r14's placement on those
-partition views, in a checkout of the commit "Top clock: H-tree trunk
-repeaters, a scan_clk H-tree for the partitions, and the ECO stage in the
-top's flow" with the two flow commits after it (ECO guides, supply pins of
-dont_touch cells), as `make mce_top-final mce_top-views NUM_CORES=8`,
-then `make abstracts` and the top's sign-off as `make mce_top-signoff`
-runs it, with `--record`. The project's reports, the lockstep, four-state
-and scan shift simulations ran on r17's final databases. `make signoff`
-has not run as one command.
+Run r20 built both levels in a clean clone through `make signoff`'s
+targets, each level's sign-off with `--record`, and then the project's
+reports and simulations. The partition was rebuilt from synthesis and its
+views came out equal byte for byte to the committed ones. The top's stages
+up to detailed routing were r17's, whose stamps equal this checkout's (a
+second rebuild of those stages through global routing matched r17's), and
+the ECO stage, the final stage and the views ran again. `make signoff` has
+still not run as one uninterrupted command.
 
-| target | limit | measured (`mce_site` r14, `mce_top` r17) |
+| target | limit | measured (run r20) |
 |---|---|---|
 | `mce_site` setup and hold | slack 0 at SS and FF | +28.4 ps setup at SS, +10.8 ps hold at FF (estimate) |
-| `mce_top` setup and hold | slack 0 at SS and FF | **-21.2 ps** setup at SS (TNS -273 ps), hold +17.7 ps at FF in func and +19.0 ps in shift (estimate) |
+| `mce_top` setup and hold | slack 0 at SS and FF | +1.8 ps setup at SS, hold +16.5 ps at FF in func and +18.6 ps in shift (estimate) |
 | throughput, lane-cycles per DMRS symbol | 27,648 | 13,824 cycles x 2 lanes = 27,648 (bench `test=workload`) |
 | required ppm and skew simulation | under 50,000 cycles, no overflow, output as the model | 35,786 cycles, fill 0 to 57 of 64, output equal, on the RTL and both final netlists |
 | partition utilization | 54% | 53.2% routed |
 | channels between partitions | 12 um | 11.868 um |
 | Gray bus delay and spread | 600 ps, 150 ps | 312.8 ps, 35.5 ps (every bus of all four instances) |
 | `mce_site` skew and insertion | 80 ps, 350 ps | `core_clk` 30.1 and 290.8 ps, `site_clk` 14.9 and 196.3 ps at SS |
-| core_clk skew and insertion across the hierarchy | 100 ps, 600 ps from the port | 89.6 ps, 489.8 ps (flat timing at SS), 68.6 and 314.4 ps at FF |
-| flat timing of the whole slice | slack 0 in both modes at SS and FF | func SS **-21.3 ps** setup, the other sessions met (shift FF hold +9.6 ps) |
+| core_clk skew and insertion across the hierarchy | 100 ps, 600 ps from the port | 88.5 ps, 488.8 ps (flat timing at SS), 67.7 and 313.4 ps at FF |
+| flat timing of the whole slice | slack 0 in both modes at SS and FF | func SS **-13.2 ps** setup on two test input ports, the other sessions met (shift FF hold +7.4 ps) |
 | SLVT share | 32% | 5.4% (`mce_site`), 1.5% (`mce_top`) |
-| static IR drop | 0.5% partition, 2.5% top | 0.40% (`mce_site`), VDD 2.04% and VSS 1.94% (`mce_top`), estimates |
-| slew, capacitance, fanout | the library's limits | `mce_site` within, `mce_top` **20 pins** over the slew limit at SS (19 at FF) |
-| power, sustained workload | none | 39.4 mW each partition, 219.0 mW the slice (estimates) |
+| static IR drop | 0.5% partition, 2.5% top | 0.40% (`mce_site`), 2.04% on the worse rail (`mce_top`), estimates |
+| slew, capacitance, fanout | the library's limits | `mce_site` within, `mce_top` **1 pin** over the slew limit at SS (0.344 ns), none at TT and FF |
+| power, sustained workload | none | 39.4 mW each partition, 218.9 mW the slice (estimates) |
 | mutants caught | 26 of 30, 14 of 20 in control | 100% and 95% (`mce_top`), 100% and 85% (`mce_site`) |
 | line and branch coverage | 90% | 100% and 100% at both levels, two reasoned exclusions |
-| cells | 25,000 a partition and 18,000 the top, planned | 37,611 a partition at synthesis (40,573 placed), 26,895 the top at two lanes at synthesis (31,263 placed) |
+| cells | 25,000 a partition and 18,000 the top, planned | 37,611 a partition at synthesis (40,573 placed), 26,895 the top at two lanes at synthesis (31,295 placed) |
 
 The SRAM and register file views exist at the typical corner only, so every
 timing, power and drop figure that passes through them is an estimate.
 
 ### What is open
 
-* Setup at SS misses by 21.2 ps at 24 endpoints, on paths from the egress
-  store's word select (`u_egress.data_sram[1]`) into the output FIFO: an
-  815 ps data path across the band from the west register tree to the
-  east one. Three attempts have not closed it (records r14, r16, r17).
-* 20 pins are over the 0.32 ns slew limit at SS (worst 0.457 ns), the
-  loads of one select net whose buffer drives 22 gates over 78 um.
+* One pin is over the 0.32 ns slew limit at SS (0.344 ns): the far end of
+  a 133 um repeater wire down the egress channel to the
+  `m_axis_tdata[24]` port buffer. Three attempts have brought the count
+  from 20 to this one (records r17, r18, r20).
+* Flat timing at SS in `func` misses by 13.2 ps on `scan_in[13]` and
+  `scan_in[14]`, which the constraints time in `func` as idle ports, on
+  their way to `u_site3`'s chain inputs. Sign-off at the top passes them
+  through the partition's Liberty view. Not worked on yet (record r20).
+* The setup margin at the top is 1.8 ps. The egress store's word select,
+  the worst path of r17, now meets, but by a change of routing rather than
+  a fix of its own (record r20). A select register for each SRAM failed at
+  global routing (record r19).
 
-Closed in r17: the `core_clk` skew across the hierarchy (89.6 ps against
-100 ps, from 101.4), flat shift hold at FF (+9.6 ps, from -38.8 ps), the
-top's shift hold and `scan_out[2]` output budget, the clock pin slew at TT
-(44.9 ps against 60), the top's clock report at SS, and sign-off's RTL
-comparison. The ECO stage is now part of `make mce_top-final` (records
-r15 and r17).
+Closed in r20: setup at the top (from -21.2 ps), 19 of the 20 slew pins
+(the ECO now splits wide nets), and the partition's reproduction from a
+clean checkout (views equal to the committed ones).
 
 ## Building and testing
 
@@ -120,11 +123,11 @@ so there is no clock-pin slew report. The sign-off command's electrical
 check holds every pin to the library's slew limit.
 
 Sign-off's comparison of the top's netlist with its RTL (`rtl`) passed in
-run r17 (signoff 1.6d), where r12 and r14 had left 393 registers unpaired.
+runs r17 and r20 (signoff 1.6d), where r12 and r14 had left 393 registers unpaired.
 The lockstep simulation (`make lockstep-final`) still runs beside it: the
 RTL top and both final netlists run the bench side by side from equal
 start states and are compared on every clock edge at the top's outputs and
-at the pins of each partition and each covariance SRAM (runs r12 and r17).
+at the pins of each partition and each covariance SRAM (runs r12, r17 and r20).
 
 Each flow stage runs again when the content of its inputs changes, not
 their dates: the Makefile keeps an md5 stamp of each stage's inputs in
