@@ -118,7 +118,10 @@ timing of both final netlists with their parasitics in every mode and
 corner, clock skew and insertion per domain, partition utilization and
 channel widths, the SLVT share, the Gray buses' delay and spread, the
 four-state simulation, the scan shift simulation of the final netlists and
-the lockstep simulation. No constraint sets a clock-path transition limit,
+the lockstep simulation. Each of them runs even when one before it fails,
+and `make signoff` then fails at the end. `SIGNOFF_FLAGS=--record` writes
+each level's sign-off figures to `runs/signoff.csv`. No constraint sets a
+clock-path transition limit,
 so there is no clock-pin slew report. The sign-off command's electrical
 check holds every pin to the library's slew limit.
 
