@@ -177,15 +177,16 @@ endef
 # content stamps
 # A stamp holds the md5 of a stage's inputs and is rewritten only when that
 # changes. Make looks at the stamp's date again after its recipe, so an
-# unchanged stamp leaves the stage alone.
+# unchanged stamp leaves the stage alone. The scratch file carries the shell's
+# process id, since make signoff evaluates the stamps in two makes at once.
 STAMPS = $(BUILD)/stamps
 .PHONY: FORCE
 FORCE:
 
 $(STAMPS)/%.md5: FORCE
 	@mkdir -p $(STAMPS)
-	@md5sum $(STAMP_INPUTS_$*) > $@.new
-	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; fi
+	@scratch=$@.$$$$.new; md5sum $(STAMP_INPUTS_$*) > $$scratch && \
+		if cmp -s $$scratch $@; then rm -f $$scratch; else mv $$scratch $@; fi
 
 # stage inputs per level: (level, RTL folder, views that the level reads, and
 # the level's own hooks at the tree, global route and final stages)
@@ -288,13 +289,23 @@ abstracts: $(BUILD)/mce_site/views.done $(BUILD)/mce_top/views.done
 # project's own reports on the final databases and their self-test. Every
 # own check runs even after one fails, and the target fails at the end.
 .PHONY: signoff reports check-selftest-final xcheck-final scan-sim-final lockstep-final power-sources
+# The partition's sign-off runs beside the top's build, and the top's beside
+# the own checks, each background make logging to build/logs.
+OWN_CHECKS = reports check-selftest-final xcheck-final scan-sim-final lockstep-final
 signoff:
-	$(MAKE) --no-print-directory mce_site-signoff
-	$(MAKE) --no-print-directory mce_top-signoff
+	mkdir -p $(BUILD)/logs
+	$(MAKE) --no-print-directory mce_site-views
 	status=0; \
-	for target in reports check-selftest-final xcheck-final scan-sim-final lockstep-final; do \
+	$(MAKE) --no-print-directory mce_site-signoff > $(BUILD)/logs/mce_site-signoff.log 2>&1 & site=$$!; \
+	$(MAKE) --no-print-directory mce_top-views || status=1; \
+	wait $$site || status=1; \
+	tail -n 3 $(BUILD)/logs/mce_site-signoff.log; \
+	$(MAKE) --no-print-directory mce_top-signoff > $(BUILD)/logs/mce_top-signoff.log 2>&1 & top=$$!; \
+	for target in $(OWN_CHECKS); do \
 		$(MAKE) --no-print-directory $$target || status=1; \
 	done; \
+	wait $$top || status=1; \
+	tail -n 3 $(BUILD)/logs/mce_top-signoff.log; \
 	exit $$status
 
 reports: $(BUILD)/mce_site/6_final.gds $(BUILD)/mce_top/6_final.gds
