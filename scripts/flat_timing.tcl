@@ -368,6 +368,23 @@ if {[llength [get_clocks -quiet core_clk]] == 0} {
   }
 }
 
+# slew and capacitance
+# The top's sign-off reads the partitions as Liberty cells, so the cells just
+# inside a partition's pins are checked against their limits only here.
+set slew_pins [sta::max_slew_violation_count]
+set capacitance_pins [sta::max_capacitance_violation_count]
+sta::redirect_string_begin
+report_check_types -max_slew -max_capacitance -violators -digits 1
+set electrical [sta::redirect_string_end]
+set table [open $flat(out)/$flat(mode)_$flat(corner)_electrical.rpt w]
+puts $table $electrical
+close $table
+puts "slew over the limit on $slew_pins pins, capacitance on $capacitance_pins pins"
+if {$slew_pins > 0 || $capacitance_pins > 0} {
+  set worst [lrange [lsearch -all -inline -regexp [split $electrical "\n"] {VIOLATED}] 0 2]
+  fault "slew over the limit on $slew_pins pins and capacitance on $capacitance_pins pins, worst [join [lmap line $worst {lindex $line 0}] {, }]"
+}
+
 lassign [dict get $figures setup] setup_worst setup_total
 lassign [dict get $figures hold] hold_worst hold_total
 if {$setup_worst < 0} {
@@ -377,8 +394,8 @@ if {$hold_worst < 0} {
   fault [format "hold WNS %.1f ps, TNS %.1f ps" $hold_worst $hold_total]
 }
 
-set text [format "%s: setup WNS %.1f TNS %.1f ps, hold WNS %.1f TNS %.1f ps%s (%s)" $flat(session) \
-  $setup_worst $setup_total $hold_worst $hold_total $clock_text [elapsed]]
+set text [format "%s: setup WNS %.1f TNS %.1f ps, hold WNS %.1f TNS %.1f ps, %d slew and %d capacitance pins%s (%s)" \
+  $flat(session) $setup_worst $setup_total $hold_worst $hold_total $slew_pins $capacitance_pins $clock_text [elapsed]]
 if {$flat(faults) > 0} {
   finish FAIL $text
 }

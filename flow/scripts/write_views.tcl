@@ -22,5 +22,38 @@ set_propagated_clock [all_clocks]
 set_clock_latency -source 0 [all_clocks]
 
 set corner $::env(CORNERS)
-write_timing_model -scene $corner $::env(RESULTS_DIR)/$::env(DESIGN_NAME)_$corner.lib
+set view $::env(RESULTS_DIR)/$::env(DESIGN_NAME)_$corner.lib
+write_timing_model -scene $corner $view
+
+# input transition limit
+# write_timing_model gives the pins no limit, so the level above neither
+# repairs nor checks the slew that its wires bring in, and the first cells
+# inside then see it (up to 577 ps at the partition's hold buffers in run r20).
+# Every data input gets half of the cells' 320 ps. That leaves room for the
+# wire inside, and keeps the view's checks, which are taken at a sharp edge,
+# close to what flat timing reads.
+set input_limit 160.0
+set file [open $view]
+set lines [split [read $file] "\n"]
+close $file
+set limited {}
+set inputs 0
+for {set index 0} {$index < [llength $lines]} {incr index} {
+  set line [lindex $lines $index]
+  lappend limited $line
+  if {[string trim $line] eq "direction : input;" &&
+      [string trim [lindex $lines [expr {$index + 1}]]] ne "clock : true;"} {
+    regexp {^\s*} $line indent
+    lappend limited "${indent}max_transition : $input_limit;"
+    incr inputs
+  }
+}
+if {$inputs == 0} {
+  error "write_views: no data input found in $view"
+}
+set file [open $view w]
+puts -nonewline $file [join $limited "\n"]
+close $file
+puts "write_views: max_transition $input_limit ps on $inputs inputs of $view"
+
 write_abstract_lef -bloat_occupied_layers $::env(RESULTS_DIR)/$::env(DESIGN_NAME).lef
