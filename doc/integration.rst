@@ -65,7 +65,13 @@ holds them equal to the rebuilt ones.
 Each Liberty view is written in its own session because, with several
 corners loaded, the fast view got the slow corner's clock-to-output times.
 The constraints are read without the ports' driving cell, because
-``write_timing_model`` would otherwise count it into every arc. Both levels
+``write_timing_model`` would otherwise count it into every arc. The views'
+setup and hold checks are taken at a sharp input edge, and
+``write_timing_model`` gives the pins no transition limit. So the flow adds
+``max_transition`` of 160 ps, half of the cells' limit, to every data input
+of a view, and the level above must meet it. Without it the top's wires
+brought up to 577 ps to the partitions' first cells in run r20, unseen by the
+top's sign-off. Both levels
 are closed at SS and FF only, so their typical views rest on the same
 layout without a timing check of their own.
 

@@ -149,6 +149,11 @@ if make_bad flat_late_partition "$top/6_final.odb"; then
     env TOP_NETLIST="$out/flat_late_partition.v" OUT="$out/flat_late_partition" MODES=func CORNERS=slow \
     THREADS="$threads" scripts/flat_timing.sh
 fi
+if make_bad flat_weak_driver "$site/6_final.odb"; then
+  expect_fault flat_weak_driver '^FAULT slew over the limit on [0-9]+ pins .*worst u_site' \
+    env SITE_NETLIST="$out/flat_weak_driver.v" OUT="$out/flat_weak_driver" MODES=func CORNERS=slow \
+    THREADS="$threads" scripts/flat_timing.sh
+fi
 expect_fault flat_missing_spef '^flat_timing: ERROR func slow: cannot read SITE_SPEF' \
   env SITE_SPEF="$out/no_such.spef" OUT="$out/flat_missing_spef" MODES=func CORNERS=slow scripts/flat_timing.sh
 
