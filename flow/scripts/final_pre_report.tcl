@@ -40,3 +40,113 @@ foreach inst [$block getInsts] {
   }
 }
 puts "final_pre_report: $freed dont_touch cells freed for global_connect"
+
+# setup on the filled layout
+# Fill adds coupling, which took the top from +1.8 ps of setup after the
+# ECO's routing to -0.1 ps in the final report (run r20). Cells on paths
+# within a few ps of a miss at SS move to a faster threshold voltage. Every
+# flavour of a cell has the same outline and pins, so no wire moves.
+set_propagated_clock [all_clocks]
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+file delete $::env(DESIGN_NAME).totCap
+set spef $::env(OBJECTS_DIR)/6_pre_report.spef
+write_spef $spef
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $spef
+}
+set setup_before [worst_slack -corner slow -max]
+set hold_before [worst_slack -corner fast -min]
+# repair_timing -sequence vt_swap stopped with a segmentation fault on this
+# database, so the swap is done here, a round at a time.
+proc faster_master {name} {
+  foreach {from to} {_ASAP7_75t_R _ASAP7_75t_L _ASAP7_75t_L _ASAP7_75t_SL} {
+    if {[string match *$from $name]} {
+      return [[ord::get_db] findMaster [string range $name 0 end-[string length $from]]$to]
+    }
+  }
+  return NULL
+}
+
+set block [ord::get_db_block]
+set swaps {}
+set swapped 0
+for {set round 0} {$round < 4 && [worst_slack -corner slow -max] < 5.0} {incr round} {
+  sta::redirect_string_begin
+  report_checks -corner slow -path_delay max -group_path_count 100 -endpoint_path_count 1 -slack_max 5.0
+  set paths [sta::redirect_string_end]
+  set insts {}
+  foreach line [split $paths \n] {
+    if {[regexp {^\s*[-0-9.]+\s+[-0-9.]+\s+[v^]\s+(\S+)/\S+\s+\((\S+)\)} $line -> inst cell] &&
+        ![string match {SDF*} $cell] && ![string match {DFF*} $cell]} {
+      dict set insts $inst 1
+    }
+  }
+  set count 0
+  foreach name [dict keys $insts] {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL" || [$inst isDoNotTouch]} {
+      continue
+    }
+    set master [faster_master [[$inst getMaster] getName]]
+    if {$master ne "NULL"} {
+      lappend swaps $inst [$inst getMaster]
+      $inst swapMaster $master
+      incr count
+    }
+  }
+  incr swapped $count
+  if {$count == 0} {
+    break
+  }
+}
+puts "final_pre_report: $swapped cells moved to a faster threshold voltage"
+
+# The drivers of pins over the slew limit get a faster flavour too, whose
+# stronger output brings a long wire's far end under the limit.
+set drivers 0
+for {set round 0} {$round < 2} {incr round} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators
+  set slews [sta::redirect_string_end]
+  set count 0
+  foreach line [split $slews \n] {
+    if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> pin_name]} {
+      continue
+    }
+    set pin [get_pins [string map {[ \\[ ] \\]} $pin_name]]
+    set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
+    set inst NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set inst [$iterm getInst]
+      }
+    }
+    if {$inst ne "NULL" && ![$inst isDoNotTouch]} {
+      set master [faster_master [[$inst getMaster] getName]]
+      if {$master ne "NULL"} {
+        lappend swaps $inst [$inst getMaster]
+        $inst swapMaster $master
+        incr count
+      }
+    }
+  }
+  incr drivers $count
+  if {$count == 0} {
+    break
+  }
+}
+puts "final_pre_report: $drivers drivers of slew faults moved to a faster threshold voltage"
+
+# A faster cell also shortens the early paths through it. Should hold at FF
+# end below zero, every swap is taken back, latest first.
+set hold_after [worst_slack -corner fast -min]
+if {$hold_after < 0 && $hold_after < $hold_before} {
+  foreach {master inst} [lreverse $swaps] {
+    $inst swapMaster $master
+  }
+  puts [format "final_pre_report: hold at FF %.1f ps after the swaps, so all %d were taken back" \
+    $hold_after [expr {[llength $swaps] / 2}]]
+}
+puts [format "final_pre_report: setup at SS %.1f to %.1f ps, hold at FF %.1f to %.1f ps" \
+  $setup_before [worst_slack -corner slow -max] $hold_before [worst_slack -corner fast -min]]
