@@ -114,8 +114,19 @@ for {set round 0} {$round < 2} {incr round} {
     if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> pin_name]} {
       continue
     }
-    set pin [get_pins [string map {[ \\[ ] \\]} $pin_name]]
-    set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
+    set slash [string last / $pin_name]
+    if {$slash < 0} {
+      set load [$block findBTerm $pin_name]
+    } else {
+      set load [$block findInst [string range $pin_name 0 [expr {$slash - 1}]]]
+      if {$load ne "NULL"} {
+        set load [$load findITerm [string range $pin_name [expr {$slash + 1}] end]]
+      }
+    }
+    if {$load eq "NULL"} {
+      error "final_pre_report: slew pin $pin_name not found"
+    }
+    set net [$load getNet]
     set inst NULL
     foreach iterm [$net getITerms] {
       if {[$iterm isOutputSignal]} {
