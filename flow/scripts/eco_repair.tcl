@@ -123,6 +123,80 @@ proc eco_split_wide_nets {slew_limit min_loads group_um group_loads} {
 set slew_limit [expr {320.0 * (100 - $::env(SLEW_MARGIN)) / 100}]
 puts "eco_repair: [eco_split_wide_nets $slew_limit 8 20 16] buffers on wide nets"
 
+# long nets
+# A net with few loads whose extracted slew is still over the limit, less the
+# margin, is one long wire: after routing, 170 um down the egress channel to
+# a port buffer, and 60 to 110 um to a partition's pins, whose views allow
+# 160 ps (run r21). Such a net, with its loads 40 um or more from the driver,
+# gets a buffer halfway, which takes over every load. A shorter one is left
+# to repair_design's sizing.
+proc eco_repeat_long_nets {cell_limit partition_limit max_loads min_um} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set nets {}
+  foreach pin [get_pins -hierarchical *] {
+    if {[get_property $pin direction] ne "input"} {
+      continue
+    }
+    set master [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getMaster]
+    set limit [expr {[$master isBlock] ? $partition_limit : $cell_limit}]
+    if {[get_property $pin slew_max] > $limit} {
+      set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
+      if {[eco_signal_net $net] && [$net getSigType] ne "CLOCK" && [llength [$net getBTerms]] == 0} {
+        dict set nets [$net getName] $net
+      }
+    }
+  }
+  set count 0
+  dict for {name net} $nets {
+    set driver ""
+    set loads {}
+    foreach iterm [$net getITerms] {
+      lassign [$iterm getAvgXY] found x y
+      if {!$found} {
+        lassign [[$iterm getInst] getLocation] x y
+      }
+      if {[$iterm isOutputSignal]} {
+        set driver [list $x $y]
+      } elseif {[$iterm isInputSignal]} {
+        lappend loads [list "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" $x $y]
+      }
+    }
+    if {$driver eq "" || [llength $loads] == 0 || [llength $loads] > $max_loads ||
+        [string match eco_split_net_* $name] || [string match eco_repeat_net_* $name]} {
+      continue
+    }
+    set load_x [expr {[tcl::mathop::+ {*}[lmap load $loads {lindex $load 1}]] / double([llength $loads])}]
+    set load_y [expr {[tcl::mathop::+ {*}[lmap load $loads {lindex $load 2}]] / double([llength $loads])}]
+    set distance [expr {(abs([lindex $driver 0] - $load_x) + abs([lindex $driver 1] - $load_y)) / double($dbu)}]
+    if {$distance < $min_um} {
+      continue
+    }
+    set x [expr {([lindex $driver 0] + $load_x) / 2.0 / $dbu}]
+    set y [expr {([lindex $driver 1] + $load_y) / 2.0 / $dbu}]
+    set pins {}
+    foreach load $loads {
+      set pin [get_pins -quiet [lindex $load 0]]
+      if {$pin eq ""} {
+        error "eco_repair: load [lindex $load 0] of $name not found"
+      }
+      lappend pins $pin
+    }
+    insert_buffer -net [get_nets $name] -buffer_cell BUFx4f_ASAP7_75t_L -load_pins $pins \
+      -location [list $x $y] -buffer_name eco_repeat_$count -net_name eco_repeat_net_$count
+    puts [format "eco_repair: %s, %d loads %.1f um away, repeated at (%.1f, %.1f)" $name [llength $loads] $distance $x $y]
+    incr count
+  }
+  set inserted [llength [lsearch -all -glob [lmap inst [$block getInsts] {$inst getName}] eco_repeat_*]]
+  if {$inserted != $count} {
+    error "eco_repair: $inserted of $count repeaters inserted"
+  }
+  return $count
+}
+
+set partition_limit [expr {160.0 * (100 - $::env(SLEW_MARGIN)) / 100}]
+puts "eco_repair: [eco_repeat_long_nets $slew_limit $partition_limit 7 40] repeaters on long nets"
+
 # each repair only from a violation, as in the shift session
 set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
 if {$electrical > 0} {
