@@ -47,11 +47,21 @@ puts "final_pre_report: $freed dont_touch cells freed for global_connect"
 # within a few ps of a miss at SS move to a faster threshold voltage. Every
 # flavour of a cell has the same outline and pins, so no wire moves.
 set_propagated_clock [all_clocks]
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-file delete $::env(DESIGN_NAME).totCap
+# The extraction runs in a session of its own on a copy. extract_parasitics
+# rewrites the wires of the database that it runs on, and in run r21 that
+# dropped the router's patches from the final layout (22,800 routing faults).
+set copy $::env(OBJECTS_DIR)/6_pre_report.odb
 set spef $::env(OBJECTS_DIR)/6_pre_report.spef
-write_spef $spef
+write_db $copy
+set script [open $::env(OBJECTS_DIR)/6_pre_report_extract.tcl w]
+puts $script "read_db $copy"
+puts $script "define_process_corner -ext_model_index 0 X"
+puts $script "extract_parasitics -ext_model_file $::env(RCX_RULES)"
+puts $script "write_spef $spef"
+close $script
+exec $::env(OPENROAD_EXE) -exit -no_init -no_splash -threads 1 $::env(OBJECTS_DIR)/6_pre_report_extract.tcl \
+  > $::env(LOG_DIR)/6_pre_report_extract.log 2>@1
+file delete $copy $::env(DESIGN_NAME).totCap
 foreach corner $::env(CORNERS) {
   read_spef -corner $corner $spef
 }
