@@ -436,14 +436,15 @@ Open items
 ----------
 
 The top is routed to GDS and has run the whole sign-off, which ended
-``SIGNOFF OPEN`` with 29 checks passed and ``electrical`` open (run r20).
-Every miss stands in ``signoff/pending``. Those that an integrator sees are
-these:
+with ``electrical`` open and ``lvs`` failing (run r21). Every miss stands in
+``signoff/pending``. Those that an integrator sees are these:
 
-* One pin inside the top, the input of the ``m_axis_tdata[24]`` port
-  buffer, has 0.344 ns of slew against 0.32 ns at SS. Its output to the
-  port meets the 355 ps budget.
-* The project's flat timing misses setup at SS in ``func`` by 13.2 ps on
-  ``scan_in[13]`` and ``scan_in[14]``, which are idle in that mode. The
-  top's sign-off, which reads the partitions' Liberty views, passes them.
-* Setup inside the top meets at SS by only 1.8 ps.
+* The inputs of two ``m_axis_tdata`` port buffers have 0.421 and 0.342 ns
+  of slew against 0.32 ns at SS, and ``u_site3/reg_wdata[22]`` has 0.163 ns
+  against the view's 0.16 ns at FF. The port outputs meet the 355 ps
+  budget.
+* Five M2 shapes of the routed top are missing from its GDS, so the GDS
+  must not be taken for tape-out as it stands.
+* The project's flat timing misses setup at SS in ``func`` by up to 30.5 ps
+  on ``scan_in`` ports, which are idle in that mode. The top's sign-off,
+  which reads the partitions' Liberty views, passes them.

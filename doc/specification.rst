@@ -104,6 +104,12 @@ site registers take ``scan_clk`` through the partition's own clock mux. The
 check of these paths in ``shift`` is flat timing, which reads both final
 netlists with their parasitics and must pass in both modes at both corners.
 
+Every data input of the partition's views carries a transition limit of
+160 ps, half of the cells' 320 ps, which the top's repair and sign-off must
+meet at the partition's pins. The rest is left for the wire inside the
+partition, so that its first cells stay within their own limit, which only
+flat timing checks.
+
 Data flow
 ---------
 

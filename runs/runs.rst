@@ -235,6 +235,24 @@ estimates. Hold is at FF.
      - 0
      - 0
      - 31,295 cells, 78.7% with the partitions
+   * - r21
+     - ``mce_site``
+     - GDS from a clean checkout, views with the input transition limit, whole sign-off passed
+     - +28.4 (estimate)
+     - 0
+     - +10.8
+     - 0
+     - 0
+     - 40,573 cells, 53.2% routed
+   * - r21
+     - ``mce_top``
+     - GDS rebuilt on those views, ECO with long-net repeaters, Vt swap in the final stage, whole sign-off failed (patch metal lost in the final stage)
+     - +1.6 (estimate)
+     - 0
+     - +14.9
+     - 0
+     - 25,207 at sign-off (patch metal lost)
+     - 31,318 cells, 78.8% with the partitions
 
 The function checks (r04) have their own record: 100% of lines and
 branches at both levels, 100% of mutants caught. The RTL is frozen at the

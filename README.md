@@ -11,7 +11,7 @@ covariance to the equalizer on a 128-bit AXI4-Stream.
 
 ![routed mce_top](doc/images/mce_top_routing.png)
 
-The picture shows the routed top of run r20: the four partitions in a row
+The picture shows the routed top of run r21: the four partitions in a row
 along the south edge, the egress stream in the centre channel, and the six
 covariance SRAMs as three facing pairs along the north edge with the lanes
 and the control between them. The partition alone and both levels' clock
@@ -28,63 +28,71 @@ Gray bus report (`doc/gray_buses.rst`), the ppm and skew simulation
 (`doc/integration.rst`).
 
 `mce_site` is **signed off**: `SIGNOFF PASS mce_site: 29 passed` (run
-r20, the same layout as r14). `mce_top` is **not signed off**. Its whole
-sign-off run ended `SIGNOFF OPEN` on one pin over the slew limit, and
-setup and hold now pass at every corner (run r20). The project's flat
-timing fails at SS in `func` by 13.2 ps of setup on two test input ports.
-Every miss stands in `signoff/pending` with its figure and cause, so
-`signoff run --release` has not been run.
+r21, rebuilt from synthesis in a clean clone, the same layout as r14).
+`mce_top` is **not signed off**. Its whole sign-off run (r21) passed setup
+and hold at every corner and ended `SIGNOFF FAIL` on `routing`, `drc` and
+`lvs`, with `electrical` open on three slew pins. The layout faults came
+from the final stage's new threshold voltage swap, whose extraction in the
+live session dropped the router's patch metal. That is fixed in the flow
+(the extraction now runs in a session of its own, tried on a second build),
+but the top has not been signed off again since. The project's flat timing
+fails at SS in `func` by 30.5 ps on idle test input ports, and in every
+session on the same two egress pins. Every miss stands in `signoff/pending`
+with its figure and cause, so `signoff run --release` has not been run.
 
-Run r20 built both levels in a clean clone through `make signoff`'s
-targets, each level's sign-off with `--record`, and then the project's
-reports and simulations. The partition was rebuilt from synthesis and its
-views came out equal byte for byte to the committed ones. The top's stages
-up to detailed routing were r17's, whose stamps equal this checkout's (a
-second rebuild of those stages through global routing matched r17's), and
-the ECO stage, the final stage and the views ran again. `make signoff` has
-still not run as one uninterrupted command.
+Run r21 gave the partition's views a 160 ps transition limit on every data
+input, after flat timing, which now checks slew too, found 80 pins over
+the limit just inside the partitions of r20, unseen by the top's sign-off.
+Both levels were then built from synthesis in a clean clone. The partition's
+views came out equal byte for byte to the committed ones, and the top was
+rebuilt on them with long-net repeaters in its ECO and a threshold voltage
+swap in its final stage. The top's views changed and were committed between
+its build and its sign-off, so `make signoff` has still not run as one
+command. Two top builds from the same inputs differ from the clock tree on,
+because the tree builder took the clock nets in another order.
 
-| target | limit | measured (run r20) |
+| target | limit | measured (run r21) |
 |---|---|---|
 | `mce_site` setup and hold | slack 0 at SS and FF | +28.4 ps setup at SS, +10.8 ps hold at FF (estimate) |
-| `mce_top` setup and hold | slack 0 at SS and FF | +1.8 ps setup at SS, hold +16.5 ps at FF in func and +18.6 ps in shift (estimate) |
+| `mce_top` setup and hold | slack 0 at SS and FF | +1.6 ps setup at SS, hold +15.7 ps at FF in func and +14.9 ps in shift (estimate) |
 | throughput, lane-cycles per DMRS symbol | 27,648 | 13,824 cycles x 2 lanes = 27,648 (bench `test=workload`) |
 | required ppm and skew simulation | under 50,000 cycles, no overflow, output as the model | 35,786 cycles, fill 0 to 57 of 64, output equal, on the RTL and both final netlists |
 | partition utilization | 54% | 53.2% routed |
 | channels between partitions | 12 um | 11.868 um |
 | Gray bus delay and spread | 600 ps, 150 ps | 312.8 ps, 35.5 ps (every bus of all four instances) |
 | `mce_site` skew and insertion | 80 ps, 350 ps | `core_clk` 30.1 and 290.8 ps, `site_clk` 14.9 and 196.3 ps at SS |
-| core_clk skew and insertion across the hierarchy | 100 ps, 600 ps from the port | 88.5 ps, 488.8 ps (flat timing at SS), 67.7 and 313.4 ps at FF |
-| flat timing of the whole slice | slack 0 in both modes at SS and FF | func SS **-13.2 ps** setup on two test input ports, the other sessions met (shift FF hold +7.4 ps) |
-| SLVT share | 32% | 5.4% (`mce_site`), 1.5% (`mce_top`) |
+| core_clk skew and insertion across the hierarchy | 100 ps, 600 ps from the port | 88.1 ps, 475.2 ps (flat timing at SS), 67.0 and 307.2 ps at FF |
+| flat timing of the whole slice | slack 0 in both modes at SS and FF | func SS **-30.5 ps** setup on idle test input ports, and in every session **2 pins** over the slew limit at the top (shift FF hold +6.8 ps) |
+| SLVT share | 32% | 5.4% (`mce_site`), 1.6% (`mce_top`) |
 | static IR drop | 0.5% partition, 2.5% top | 0.40% (`mce_site`), 2.04% on the worse rail (`mce_top`), estimates |
-| slew, capacitance, fanout | the library's limits | `mce_site` within, `mce_top` **1 pin** over the slew limit at SS (0.344 ns), none at TT and FF |
+| slew, capacitance, fanout | the library's limits, 160 ps at a partition's data inputs | `mce_site` within, `mce_top` **3 pins** over at SS (worst 0.421 ns) and 2 at FF |
 | power, sustained workload | none | 39.4 mW each partition, 218.9 mW the slice (estimates) |
 | mutants caught | 26 of 30, 14 of 20 in control | 100% and 95% (`mce_top`), 100% and 85% (`mce_site`) |
 | line and branch coverage | 90% | 100% and 100% at both levels, two reasoned exclusions |
-| cells | 25,000 a partition and 18,000 the top, planned | 37,611 a partition at synthesis (40,573 placed), 26,895 the top at two lanes at synthesis (31,295 placed) |
+| cells | 25,000 a partition and 18,000 the top, planned | 37,611 a partition at synthesis (40,573 placed), 26,895 the top at two lanes at synthesis (31,318 placed) |
 
 The SRAM and register file views exist at the typical corner only, so every
 timing, power and drop figure that passes through them is an estimate.
 
 ### What is open
 
-* One pin is over the 0.32 ns slew limit at SS (0.344 ns): the far end of
-  a 133 um repeater wire down the egress channel to the
-  `m_axis_tdata[24]` port buffer. Three attempts have brought the count
-  from 20 to this one (records r17, r18, r20).
-* Flat timing at SS in `func` misses by 13.2 ps on `scan_in[13]` and
-  `scan_in[14]`, which the constraints time in `func` as idle ports, on
-  their way to `u_site3`'s chain inputs. Sign-off at the top passes them
-  through the partition's Liberty view. Not worked on yet (record r20).
-* The setup margin at the top is 1.8 ps. The egress store's word select,
-  the worst path of r17, now meets, but by a change of routing rather than
-  a fix of its own (record r20). A select register for each SRAM failed at
-  global routing (record r19).
+* Three pins are over a slew limit at SS: the inputs of two `m_axis_tdata`
+  port buffers (0.421 and 0.342 ns against 0.32 ns) at the far end of 170 um
+  of wire down the egress channel, and `u_site3/reg_wdata[22]` (0.163 ns
+  against the view's 0.16 ns, at FF). The ECO's long-net repeaters judge on
+  the routing before the ECO, which the ECO's own routing then changed for
+  these nets (record r21).
+* The r21 top's GDS lacks the router's patch metal (22,800 routing faults,
+  over 25,000 DRC markers, five LVS shapes). The final stage's flow is fixed,
+  and the top's final stage and sign-off must run again (record r21).
+* Flat timing at SS in `func` misses by up to 30.5 ps on `scan_in` ports,
+  idle in that mode, into the partitions' chain inputs. The top gives these
+  ports the same 440 ps budget that a partition gives its own `scan_in`
+  pins, so the top's wire across the die has no budget. A smaller budget
+  at the top is the fix, and it rebuilds the top (record r21).
 
-Closed in r20: setup at the top (from -21.2 ps), 19 of the 20 slew pins
-(the ECO now splits wide nets), and the partition's reproduction from a
-clean checkout (views equal to the committed ones).
+Closed in r21: the 80 pins over the slew limit inside the partitions, which
+only flat timing sees (the views now carry an input transition limit).
 
 ## Building and testing
 
