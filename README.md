@@ -83,8 +83,9 @@ timing, power and drop figure that passes through them is an estimate.
   the routing before the ECO, which the ECO's own routing then changed for
   these nets (record r21).
 * The r21 top's GDS lacks the router's patch metal (22,800 routing faults,
-  over 25,000 DRC markers, five LVS shapes). The final stage's flow is fixed,
-  and the top's final stage and sign-off must run again (record r21).
+  over 25,000 DRC markers, five LVS shapes). The final stage is fixed and was
+  rerun on the clean build, whose final DEF again holds the 54,535 patch
+  rectangles, but the top's sign-off has not run on it (record r21).
 * Flat timing at SS in `func` misses by up to 30.5 ps on `scan_in` ports,
   idle in that mode, into the partitions' chain inputs. The top gives these
   ports the same 440 ps budget that a partition gives its own `scan_in`
