@@ -436,15 +436,16 @@ Open items
 ----------
 
 The top is routed to GDS and has run the whole sign-off, which ended
-with ``electrical`` open and ``lvs`` failing (run r21). Every miss stands in
+with ``electrical`` open and ``routing``, ``drc`` and ``lvs`` failing (run r21). Every miss stands in
 ``signoff/pending``. Those that an integrator sees are these:
 
 * The inputs of two ``m_axis_tdata`` port buffers have 0.421 and 0.342 ns
   of slew against 0.32 ns at SS, and ``u_site3/reg_wdata[22]`` has 0.163 ns
   against the view's 0.16 ns at FF. The port outputs meet the 355 ps
   budget.
-* Five M2 shapes of the routed top are missing from its GDS, so the GDS
-  must not be taken for tape-out as it stands.
+* The r21 top's GDS first lacked the router's patch metal. The committed
+  flow keeps it, and its rerun layout passes sign-off's routing and LVS
+  checks, but DRC has not run on it.
 * The project's flat timing misses setup at SS in ``func`` by up to 30.5 ps
   on ``scan_in`` ports, which are idle in that mode. The top's sign-off,
   which reads the partitions' Liberty views, passes them.

@@ -173,8 +173,14 @@ The hook now writes a copy of the database, extracts it in a session of its
 own and reads that SPEF for the swap. On the second clone's ECO database
 the final DEF then kept 54,635 patch rectangles, and the swap gave the same
 figures as before. The clean build's final stage was rerun with the fix,
-but its sign-off was not, so the cause is not yet confirmed by it, and
-the top's routing, DRC and LVS stand open until it is.
+and a partial sign-off of that layout passed the routing and LVS checks:
+
+.. code-block:: text
+
+   PASS  routing      5 of 5 items passed, 288 s
+   PASS  lvs          7 of 7 items passed, 354 s
+
+DRC and the rest of the top's sign-off did not run on it.
 
 .. list-table::
    :header-rows: 1
@@ -246,7 +252,8 @@ the top, so it was left for the next run.
 What was not done
 -----------------
 
-* The top's sign-off was not run again after the fix of the final stage.
+* The top's whole sign-off was not run again after the fix of the final
+  stage, only its routing and LVS checks.
 * ``make signoff`` did not run as one command. The top's views change with
   every top build, and sign-off holds them equal to the committed ones, so
   they were committed between the views and the top's sign-off.

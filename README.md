@@ -34,8 +34,9 @@ and hold at every corner and ended `SIGNOFF FAIL` on `routing`, `drc` and
 `lvs`, with `electrical` open on three slew pins. The layout faults came
 from the final stage's new threshold voltage swap, whose extraction in the
 live session dropped the router's patch metal. That is fixed in the flow
-(the extraction now runs in a session of its own, tried on a second build),
-but the top has not been signed off again since. The project's flat timing
+(the extraction now runs in a session of its own). On the rerun layout
+sign-off's routing and LVS checks pass, and the rest of the top's sign-off
+has not run again. The project's flat timing
 fails at SS in `func` by 30.5 ps on idle test input ports, and in every
 session on the same two egress pins. Every miss stands in `signoff/pending`
 with its figure and cause, so `signoff run --release` has not been run.
@@ -85,7 +86,8 @@ timing, power and drop figure that passes through them is an estimate.
 * The r21 top's GDS lacks the router's patch metal (22,800 routing faults,
   over 25,000 DRC markers, five LVS shapes). The final stage is fixed and was
   rerun on the clean build, whose final DEF again holds the 54,535 patch
-  rectangles, but the top's sign-off has not run on it (record r21).
+  rectangles. Sign-off's routing and LVS checks pass on it, but DRC and the
+  rest of the top's sign-off have not run on it (record r21).
 * Flat timing at SS in `func` misses by up to 30.5 ps on `scan_in` ports,
   idle in that mode, into the partitions' chain inputs. The top gives these
   ports the same 440 ps budget that a partition gives its own `scan_in`
