@@ -67,7 +67,9 @@ set_output_delay {*}$host_reference -min 0 $ahb_outputs
 # test port
 # Idle in this mode, but timed against the clock of its chain: chain 4P+3 runs
 # in partition P's site domain, chain 23 holds the top's hclk flops, and every
-# other chain is on core_clk. Half a period each, like the partition ports.
+# other chain is on core_clk. A partition gives its own chain ports 440 ps
+# outside, and the top's wire from the north edge to a partition's pins takes
+# 130 to 190 ps of that at SS (run r21), so the top's ports get 200 ps.
 foreach chain {0 1 2 3 4 5 6 7 8 9 10 11 12 13 14 15 16 17 18 19 20 21 22 23} {
   set reference $core_reference
   if {$chain < 16 && $chain % 4 == 3} {
@@ -76,9 +78,9 @@ foreach chain {0 1 2 3 4 5 6 7 8 9 10 11 12 13 14 15 16 17 18 19 20 21 22 23} {
   if {$chain == 23} {
     set reference $host_reference
   }
-  set_input_delay {*}$reference -max 440 [get_ports "scan_in\[$chain\]"]
+  set_input_delay {*}$reference -max 200 [get_ports "scan_in\[$chain\]"]
   set_input_delay {*}$reference -min 0 [get_ports "scan_in\[$chain\]"]
-  set_output_delay {*}$reference -max 440 [get_ports "scan_out\[$chain\]"]
+  set_output_delay {*}$reference -max 200 [get_ports "scan_out\[$chain\]"]
   set_output_delay {*}$reference -min 0 [get_ports "scan_out\[$chain\]"]
 }
 

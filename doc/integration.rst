@@ -239,7 +239,7 @@ a minimum delay of 0 ps, so hold is checked with nothing outside.
      - the top's mean, 405.6 / 206.3 ps after the port
    * - ``scan_in``, ``scan_out`` in ``func``
      - the chain's clock
-     - 440 / 440
+     - 200 / 200
      - that clock's reference, as above
    * - every port in ``shift``
      - ``scan_clk``
