@@ -123,6 +123,31 @@ proc eco_split_wide_nets {slew_limit min_loads group_um group_loads} {
 set slew_limit [expr {320.0 * (100 - $::env(SLEW_MARGIN)) / 100}]
 puts "eco_repair: [eco_split_wide_nets $slew_limit 8 20 16] buffers on wide nets"
 
+# driver, loads, and the loads' mean distance from the driver in um
+proc eco_net_span {net} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set driver ""
+  set loads {}
+  foreach iterm [$net getITerms] {
+    lassign [$iterm getAvgXY] found x y
+    if {!$found} {
+      lassign [[$iterm getInst] getLocation] x y
+    }
+    if {[$iterm isOutputSignal]} {
+      set driver [list $x $y]
+    } elseif {[$iterm isInputSignal]} {
+      lappend loads [list "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" $x $y]
+    }
+  }
+  if {$driver eq "" || [llength $loads] == 0} {
+    return ""
+  }
+  set load_x [expr {[tcl::mathop::+ {*}[lmap load $loads {lindex $load 1}]] / double([llength $loads])}]
+  set load_y [expr {[tcl::mathop::+ {*}[lmap load $loads {lindex $load 2}]] / double([llength $loads])}]
+  set distance [expr {(abs([lindex $driver 0] - $load_x) + abs([lindex $driver 1] - $load_y)) / double($dbu)}]
+  return [list $driver $loads $distance $load_x $load_y]
+}
+
 # long nets
 # A net with few loads whose extracted slew is still over the limit, less the
 # margin, is one long wire: after routing, 170 um down the egress channel to
@@ -130,10 +155,26 @@ puts "eco_repair: [eco_split_wide_nets $slew_limit 8 20 16] buffers on wide nets
 # 160 ps (run r21). Such a net, with its loads 40 um or more from the driver,
 # gets a buffer halfway, which takes over every load. A shorter one is left
 # to repair_design's sizing.
-proc eco_repeat_long_nets {cell_limit partition_limit max_loads min_um} {
+#
+# The ECO's routing gives every net new wires, and their slew then rose by up
+# to 2.8 times on the egress channel's M3 (output618/A from 155 to 433 ps at
+# SS) and 1.4 times at a partition pin (u_site3/reg_wdata[22] from 121 to
+# 171 ps) in run r21. So a net with one load far_um or more from the driver
+# is repeated whatever its slew, and a partition pin's limit takes half as
+# much margin again as a cell's.
+proc eco_repeat_long_nets {cell_limit partition_limit max_loads min_um far_um} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set nets {}
+  foreach net [$block getNets] {
+    if {[eco_signal_net $net] && [$net getSigType] ne "CLOCK" && [llength [$net getBTerms]] == 0} {
+      set span [eco_net_span $net]
+      if {$span ne "" && [llength [lindex $span 1]] == 1 && [lindex $span 2] >= $far_um} {
+        dict set nets [$net getName] $net
+      }
+    }
+  }
+  set far [dict size $nets]
   foreach pin [get_pins -hierarchical *] {
     if {[get_property $pin direction] ne "input"} {
       continue
@@ -147,29 +188,16 @@ proc eco_repeat_long_nets {cell_limit partition_limit max_loads min_um} {
       }
     }
   }
+  puts "eco_repair: [dict size $nets] long nets, $far of them $far_um um or more across"
   set count 0
   dict for {name net} $nets {
-    set driver ""
-    set loads {}
-    foreach iterm [$net getITerms] {
-      lassign [$iterm getAvgXY] found x y
-      if {!$found} {
-        lassign [[$iterm getInst] getLocation] x y
-      }
-      if {[$iterm isOutputSignal]} {
-        set driver [list $x $y]
-      } elseif {[$iterm isInputSignal]} {
-        lappend loads [list "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" $x $y]
-      }
-    }
-    if {$driver eq "" || [llength $loads] == 0 || [llength $loads] > $max_loads ||
-        [string match eco_split_net_* $name] || [string match eco_repeat_net_* $name]} {
+    set span [eco_net_span $net]
+    if {$span eq ""} {
       continue
     }
-    set load_x [expr {[tcl::mathop::+ {*}[lmap load $loads {lindex $load 1}]] / double([llength $loads])}]
-    set load_y [expr {[tcl::mathop::+ {*}[lmap load $loads {lindex $load 2}]] / double([llength $loads])}]
-    set distance [expr {(abs([lindex $driver 0] - $load_x) + abs([lindex $driver 1] - $load_y)) / double($dbu)}]
-    if {$distance < $min_um} {
+    lassign $span driver loads distance load_x load_y
+    if {[llength $loads] > $max_loads || $distance < $min_um ||
+        [string match eco_split_net_* $name] || [string match eco_repeat_net_* $name]} {
       continue
     }
     set x [expr {([lindex $driver 0] + $load_x) / 2.0 / $dbu}]
@@ -194,8 +222,8 @@ proc eco_repeat_long_nets {cell_limit partition_limit max_loads min_um} {
   return $count
 }
 
-set partition_limit [expr {160.0 * (100 - $::env(SLEW_MARGIN)) / 100}]
-puts "eco_repair: [eco_repeat_long_nets $slew_limit $partition_limit 7 40] repeaters on long nets"
+set partition_limit [expr {160.0 * (100 - 1.5 * $::env(SLEW_MARGIN)) / 100}]
+puts "eco_repair: [eco_repeat_long_nets $slew_limit $partition_limit 7 40 150] repeaters on long nets"
 
 # each repair only from a violation, as in the shift session
 set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
