@@ -432,7 +432,11 @@ Every beat of a record carries the symbol's timestamp in ``tuser[15:0]`` and
 the PRB in ``tuser[23:18]``, and ``tlast`` marks the record's last beat.
 
 Egress reads a finished PRB from the covariance SRAMs at its own pace, two
-beats per SRAM read, so the SRAMs are the record buffer. The lanes wait at a
+beats per SRAM read, so the SRAMs are the record buffer. Each SRAM group's
+read word is registered in the cycle in which it leaves the SRAM, and the two
+beats are formed from that register in the next two cycles. The wire from
+either group to the output FIFO in the centre is then a path of its own. As
+part of the SRAM read it missed setup by 120.6 ps at global route (run r22). The lanes wait at a
 PRB boundary only, when they would overwrite a PRB that egress has not yet
 read, which happens only in the first symbol of the next slot. A grid bank is
 released once its residuals and estimates have been read. A long stall on

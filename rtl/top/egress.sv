@@ -1,9 +1,10 @@
 // Egress formatter. Symbols are sent in the order the aligner started them:
 // first the 64 estimate records, taken from the grid two PRBs per read, then
 // for a second symbol the 64 covariance records, read from the covariance
-// store two beats per SRAM word once the lanes have written the PRB. Every
-// read first claims its two beats in the eight-beat FIFO, which feeds a
-// register slice at each end of the egress channel.
+// store two beats per SRAM word once the lanes have written the PRB. Each SRAM
+// group's read word is registered before the beats are formed. Every read
+// first claims its two beats in the eight-beat FIFO, which feeds a register
+// slice at each end of the egress channel.
 module egress (
   input  logic           clk,
   input  logic           rst_n,
@@ -54,10 +55,15 @@ module egress (
   logic            access_valid;
   logic [2:0]      access_sram;
   logic [5:0]      access_prb;
-  logic            low_valid;
-  logic            high_valid;
+  logic            read_valid;
   logic [2:0]      data_sram;
   logic [5:0]      data_prb;
+  logic [1:0]      group_index;
+  logic [239:0]    group_word [2];
+  logic            low_valid;
+  logic            high_valid;
+  logic [2:0]      beat_sram;
+  logic [5:0]      beat_prb;
   logic [239:0]    store_word;
 
   // FIFO
@@ -115,7 +121,7 @@ module egress (
   assign store_done = store_read && cov_sram == 3'd5;
 
   // The head symbol is done with the FIFO write of its last beat.
-  assign symbol_done = (est_second && est_written == 7'd63 && head_kind == 2'd0) || (high_valid && data_sram == 3'd5 && data_prb == 6'd63);
+  assign symbol_done = (est_second && est_written == 7'd63 && head_kind == 2'd0) || (high_valid && beat_sram == 3'd5 && beat_prb == 6'd63);
 
   always_ff @(posedge clk) begin
     if (!rst_n || symbol_done) begin
@@ -149,12 +155,14 @@ module egress (
     if (!rst_n) begin
       est_second <= 1'b0;
       access_valid <= 1'b0;
+      read_valid <= 1'b0;
       low_valid <= 1'b0;
       high_valid <= 1'b0;
     end else begin
       est_second <= est_valid;
       access_valid <= store_read;
-      low_valid <= access_valid;
+      read_valid <= access_valid;
+      low_valid <= read_valid;
       high_valid <= low_valid;
     end
   end
@@ -168,15 +176,31 @@ module egress (
     end
   end
 
+  // group word registers
+  // SRAMs 0 to 2 stand in the west group and 3 to 5 in the east, both far
+  // from the FIFO in the centre. Each group's word is registered on its own,
+  // so that the wire across the band is a path of its own and not part of
+  // the SRAM read (-120.6 ps at global route in run r22).
+  assign group_index = data_sram >= 3'd3 ? 2'(data_sram - 3'd3) : data_sram[1:0];
+
+  always_ff @(posedge clk) begin
+    if (read_valid) begin
+      group_word[0] <= store_rdata[256*group_index +: 240];
+      group_word[1] <= store_rdata[768 + 256*group_index +: 240];
+      beat_sram <= data_sram;
+      beat_prb <= data_prb;
+    end
+  end
+
   // beat format
-  assign store_word = store_rdata[256*data_sram +: 240];
+  assign store_word = beat_sram >= 3'd3 ? group_word[1] : group_word[0];
   assign fifo_write = est_valid || est_second || low_valid || high_valid;
 
   always_comb begin
     if (low_valid) begin
-      fifo_in = {1'b0, data_prb, head_kind, head_time, 8'd0, store_word[119:0]};
+      fifo_in = {1'b0, beat_prb, head_kind, head_time, 8'd0, store_word[119:0]};
     end else if (high_valid) begin
-      fifo_in = {data_sram == 3'd5, data_prb, head_kind, head_time, 8'd0, store_word[239:120]};
+      fifo_in = {beat_sram == 3'd5, beat_prb, head_kind, head_time, 8'd0, store_word[239:120]};
     end else begin
       fifo_in = {1'b1, est_written[5:0], 2'd0, head_time, vector};
     end

@@ -162,8 +162,11 @@ a report, a review or a failing test, named in its commit message. Line and
 branch coverage at both levels runs in CI from the freeze on. One change
 was made and taken back: a select register for each covariance SRAM in
 the egress unit, from run r17's setup report. Its top needed 17% more wire
-and overflowed at global route (run r19), so the RTL is again the frozen
-one.
+and overflowed at global route (run r19). A second change stands: each
+covariance SRAM group's read word is registered in the egress unit, from
+run r22's global route report, where the store-to-FIFO path missed by
+120.6 ps (record r22). The top then routed globally with +25.3 ps (run
+r23).
 
 Each level's flow runs on a fixed number of threads (`FLOW_CORES_mce_site`
 = 6 and `FLOW_CORES_mce_top` = 8 in the Makefile), since placement, repair
