@@ -77,12 +77,13 @@ if {$changed == 0 && $changed_nets == 0 && $unrouted == 0} {
 # grid's special wires stay.
 #
 # The incremental global route leaves some short new nets without guides
-# (160 nets of r14's ECO, all under 4 um from end to end, and one of 6.6 um
-# between two hold buffers in r16's), where the flow's full global route
-# gives them a few cells on the lower layers. Such a net, up to 30 um
-# across, gets guides on M1 to M3 over its pins, grown by a micron on each
+# (160 nets of r14's ECO, all under 4 um from end to end, one of 6.6 um
+# between two hold buffers in r16's, and one of 30.5 um from a hold buffer
+# to a north port buffer in r23's), where the flow's full global route
+# gives them a few cells on the lower layers. Such a net, up to 60 um
+# across, gets guides on M1 to M5 over its pins, grown by a micron on each
 # side. A longer one stays without and stops the session below.
-set local_layers [lmap name {M1 M2 M3} {[ord::get_db_tech] findLayer $name}]
+set local_layers [lmap name {M1 M2 M3 M4 M5} {[ord::get_db_tech] findLayer $name}]
 set grow [expr {round(1.0 * [$block getDbUnitsPerMicron])}]
 set made 0
 foreach net $signal_nets {
@@ -94,7 +95,7 @@ foreach net $signal_nets {
   set y_min [tcl::mathfunc::min {*}[lmap box $boxes {$box yMin}]]
   set x_max [tcl::mathfunc::max {*}[lmap box $boxes {$box xMax}]]
   set y_max [tcl::mathfunc::max {*}[lmap box $boxes {$box yMax}]]
-  if {$x_max - $x_min > 30 * $grow || $y_max - $y_min > 30 * $grow} {
+  if {$x_max - $x_min > 60 * $grow || $y_max - $y_min > 60 * $grow} {
     continue
   }
   foreach layer $local_layers {
