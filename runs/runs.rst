@@ -253,6 +253,15 @@ estimates. Hold is at FF.
      - 0
      - 25,207 at sign-off (patch metal lost)
      - 31,318 cells, 78.8% with the partitions
+   * - r22
+     - ``mce_top``
+     - routed with the test ports' 200 ps budget, stopped in the ECO
+     - -120.6 at global route (estimate)
+     - -954.4
+     - +19.4
+     - 0
+     - 0 (router)
+     - 78.7% with the partitions at global route
 
 The function checks (r04) have their own record: 100% of lines and
 branches at both levels, 100% of mutants caught. The RTL is frozen at the
