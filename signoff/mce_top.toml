@@ -131,12 +131,13 @@ modes = ["shift"]
 input_ns = [0.0, 3.0]
 output_ns = [0.0, 3.0]
 
-# func: the idle test port, timed like a partition port
+# func: the idle test port, 200 ps outside, since the top's wire to a
+# partition's chain pins takes 130 to 190 ps of the partition's own 440 ps
 [[timing.port]]
 name = "scan_*"
 modes = ["func"]
-input_ns = [0.0, 0.44]
-output_ns = [0.0, 0.44]
+input_ns = [0.0, 0.2]
+output_ns = [0.0, 0.2]
 
 # hand-off abstracts, committed by 'make abstracts' from the views that
 # 'make mce_top-views' builds
