@@ -262,6 +262,15 @@ estimates. Hold is at FF.
      - 0
      - 0 (router)
      - 78.7% with the partitions at global route
+   * - r23
+     - ``mce_top``
+     - GDS with the egress group word registers, whole sign-off failed (``levels``: the partition's report predates the RTL change), ``electrical`` open
+     - +11.8 (estimate)
+     - 0
+     - +18.1
+     - 0
+     - 0 at sign-off
+     - 33,676 cells, 79.1% with the partitions
 
 The function checks (r04) have their own record: 100% of lines and
 branches at both levels, 100% of mutants caught. The RTL is frozen at the

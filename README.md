@@ -11,7 +11,7 @@ covariance to the equalizer on a 128-bit AXI4-Stream.
 
 ![routed mce_top](doc/images/mce_top_routing.png)
 
-The picture shows the routed top of run r21: the four partitions in a row
+The picture shows the routed top of run r23: the four partitions in a row
 along the south edge, the egress stream in the centre channel, and the six
 covariance SRAMs as three facing pairs along the north edge with the lanes
 and the control between them. The partition alone and both levels' clock
@@ -19,7 +19,7 @@ nets are in `doc/images`.
 
 ## Release 1.0
 
-This state is release 1.0. It holds the frozen RTL and its testbench, the
+This state is release 1.0. It holds the RTL and its testbench, the
 reference model, the constraints of both modes, the flow of both levels
 with its own floorplan, grid, clock, scan and ECO scripts, the sign-off
 configurations, the hand-off abstracts of both levels in `views/`, the
@@ -27,75 +27,77 @@ Gray bus report (`doc/gray_buses.rst`), the ppm and skew simulation
 (`doc/ppm_simulation.rst`) and the integration notes
 (`doc/integration.rst`).
 
-`mce_site` is **signed off**: `SIGNOFF PASS mce_site: 29 passed` (run
-r21, rebuilt from synthesis in a clean clone, the same layout as r14).
-`mce_top` is **not signed off**. Its whole sign-off run (r21) passed setup
-and hold at every corner and ended `SIGNOFF FAIL` on `routing`, `drc` and
-`lvs`, with `electrical` open on three slew pins. The layout faults came
-from the final stage's new threshold voltage swap, whose extraction in the
-live session dropped the router's patch metal. That is fixed in the flow
-(the extraction now runs in a session of its own). On the rerun layout
-sign-off's routing and LVS checks pass, and the rest of the top's sign-off
-has not run again. The project's flat timing
-fails at SS in `func` by 30.5 ps on idle test input ports, and in every
-session on the same two egress pins. Every miss stands in `signoff/pending`
-with its figure and cause, so `signoff run --release` has not been run.
+`mce_site` passed its whole sign-off, `SIGNOFF PASS mce_site: 29 passed`,
+in run r22 on the r21 partition, whose inputs were unchanged. That run was
+at the commit before the egress change in the top's RTL, which the
+partition's bench uses too, so it does not stand for this state.
+`mce_top` is **not signed off**. Its whole sign-off run (r23) ended
+`SIGNOFF FAIL mce_top: 28 passed; failed: levels; open: electrical`.
+Setup and hold pass at every corner. `levels` failed because the
+partition's sign-off report is older than the egress change, so the
+partition and then the top must be signed off again. The open item is
+`electrical`: four pins over a slew limit at SS, two egress port buffers at
+the end of 138 um of channel wire and two partition pins at the far end of
+nets to two partitions. The project's flat timing passes setup and hold in
+every session but fails on the same two egress pins and on the `core_clk`
+skew across the hierarchy at SS, 105.6 ps against 100 ps. Every miss
+stands in `signoff/pending` with its figure and cause, so
+`signoff run --release` has not been run.
 
-Run r21 gave the partition's views a 160 ps transition limit on every data
-input, after flat timing, which now checks slew too, found 80 pins over
-the limit just inside the partitions of r20, unseen by the top's sign-off.
-Both levels were then built from synthesis in a clean clone. The partition's
-views came out equal byte for byte to the committed ones, and the top was
-rebuilt on them with long-net repeaters in its ECO and a threshold voltage
-swap in its final stage. The top's views changed and were committed between
-its build and its sign-off, so `make signoff` has still not run as one
-command. Two top builds from the same inputs differ from the clock tree on,
-because the tree builder took the clock nets in another order.
+Run r22 rebuilt the top with a 200 ps budget on the idle test ports, which
+flat timing had failed by 30.5 ps, and with repeaters on every far net in
+the ECO. Its global route missed by 120.6 ps on the covariance store's read
+into the egress FIFO, so run r23 registers each SRAM group's read word in
+the egress unit (see RTL freeze below). The top then routed globally with
++25.3 ps and signed off setup at +11.8 ps. The top's views changed and
+were committed between its build and its sign-off, so `make signoff` has
+still not run as one command.
 
-| target | limit | measured (run r21) |
+| target | limit | measured (run r23, partition r21) |
 |---|---|---|
 | `mce_site` setup and hold | slack 0 at SS and FF | +28.4 ps setup at SS, +10.8 ps hold at FF (estimate) |
-| `mce_top` setup and hold | slack 0 at SS and FF | +1.6 ps setup at SS, hold +15.7 ps at FF in func and +14.9 ps in shift (estimate) |
+| `mce_top` setup and hold | slack 0 at SS and FF | +11.8 ps setup at SS, hold +18.5 ps at FF in func and +18.1 ps in shift (estimate) |
 | throughput, lane-cycles per DMRS symbol | 27,648 | 13,824 cycles x 2 lanes = 27,648 (bench `test=workload`) |
 | required ppm and skew simulation | under 50,000 cycles, no overflow, output as the model | 35,786 cycles, fill 0 to 57 of 64, output equal, on the RTL and both final netlists |
 | partition utilization | 54% | 53.2% routed |
 | channels between partitions | 12 um | 11.868 um |
 | Gray bus delay and spread | 600 ps, 150 ps | 312.8 ps, 35.5 ps (every bus of all four instances) |
 | `mce_site` skew and insertion | 80 ps, 350 ps | `core_clk` 30.1 and 290.8 ps, `site_clk` 14.9 and 196.3 ps at SS |
-| core_clk skew and insertion across the hierarchy | 100 ps, 600 ps from the port | 88.1 ps, 475.2 ps (flat timing at SS), 67.0 and 307.2 ps at FF |
-| flat timing of the whole slice | slack 0 in both modes at SS and FF | func SS **-30.5 ps** setup on idle test input ports, and in every session **2 pins** over the slew limit at the top (shift FF hold +6.8 ps) |
-| SLVT share | 32% | 5.4% (`mce_site`), 1.6% (`mce_top`) |
+| core_clk skew and insertion across the hierarchy | 100 ps, 600 ps from the port | **105.6 ps**, 481.7 ps (flat timing at SS), 83.5 and 316.0 ps at FF |
+| flat timing of the whole slice | slack 0 in both modes at SS and FF | setup +11.3 ps at SS in func, hold +10.8 ps at FF, and at SS **2 pins** over the slew limit at the top |
+| SLVT share | 32% | 5.4% (`mce_site`), 1.4% (`mce_top`) |
 | static IR drop | 0.5% partition, 2.5% top | 0.40% (`mce_site`), 2.04% on the worse rail (`mce_top`), estimates |
-| slew, capacitance, fanout | the library's limits, 160 ps at a partition's data inputs | `mce_site` within, `mce_top` **3 pins** over at SS (worst 0.421 ns) and 2 at FF |
-| power, sustained workload | none | 39.4 mW each partition, 218.9 mW the slice (estimates) |
+| slew, capacitance, fanout | the library's limits, 160 ps at a partition's data inputs | `mce_site` within, `mce_top` **4 pins** over at SS (worst 0.333 ns) and 1 at FF |
+| power, sustained workload | none | 39.4 mW each partition, 220.2 mW the slice (estimates) |
 | mutants caught | 26 of 30, 14 of 20 in control | 100% and 95% (`mce_top`), 100% and 85% (`mce_site`) |
 | line and branch coverage | 90% | 100% and 100% at both levels, two reasoned exclusions |
-| cells | 25,000 a partition and 18,000 the top, planned | 37,611 a partition at synthesis (40,573 placed), 26,895 the top at two lanes at synthesis (31,318 placed) |
+| cells | 25,000 a partition and 18,000 the top, planned | 37,611 a partition at synthesis (40,573 placed), 28,638 the top at two lanes at synthesis (33,676 placed) |
 
 The SRAM and register file views exist at the typical corner only, so every
 timing, power and drop figure that passes through them is an estimate.
 
 ### What is open
 
-* Three pins are over a slew limit at SS: the inputs of two `m_axis_tdata`
-  port buffers (0.421 and 0.342 ns against 0.32 ns) at the far end of 170 um
-  of wire down the egress channel, and `u_site3/reg_wdata[22]` (0.163 ns
-  against the view's 0.16 ns, at FF). The ECO's long-net repeaters judge on
-  the routing before the ECO, which the ECO's own routing then changed for
-  these nets (record r21).
-* The r21 top's GDS lacks the router's patch metal (22,800 routing faults,
-  over 25,000 DRC markers, five LVS shapes). The final stage is fixed and was
-  rerun on the clean build, whose final DEF again holds the 54,535 patch
-  rectangles. Sign-off's routing and LVS checks pass on it, but DRC and the
-  rest of the top's sign-off have not run on it (record r21).
-* Flat timing at SS in `func` misses by up to 30.5 ps on `scan_in` ports,
-  idle in that mode, into the partitions' chain inputs. The top gives these
-  ports the same 440 ps budget that a partition gives its own `scan_in`
-  pins, so the top's wire across the die has no budget. A smaller budget
-  at the top is the fix, and it rebuilds the top (record r21).
+* The partition's sign-off must run again at this commit, since its bench
+  uses the top's RTL, and the egress change came after its last run. The
+  top's `levels` check failed on that alone (record r23).
+* Four pins are over a slew limit at SS: the inputs of two `m_axis_tdata`
+  port buffers (0.333 and 0.331 ns against 0.32 ns) at the end of 138 um of
+  wire down the egress channel, and `u_site3/reg_wdata[28]` and
+  `u_site0/grid_rd_addr[8]` (0.165 and 0.160 ns against the views'
+  0.16 ns), each at the far end of a net that reaches two partitions. The
+  ECO's repeaters are chosen on the routing before the ECO, whose own
+  routing then raises these nets' slew (records r21 and r23).
+* The `core_clk` window across the hierarchy is 105.6 ps at SS, from the
+  clock pin of a covariance SRAM, which the ECO keeps up to 45 ps ahead of
+  its tree for the macros' hold, to the egress FIFO's registers (record
+  r23).
+* Two top builds from the same inputs differ from the clock tree on,
+  because the tree builder takes its clock nets in an order of its own
+  (records r21 and r23).
 
-Closed in r21: the 80 pins over the slew limit inside the partitions, which
-only flat timing sees (the views now carry an input transition limit).
+Closed in r22 and r23: flat timing's setup miss on the idle test ports, and
+the top's DRC, routing and LVS faults of r21's final stage.
 
 ## Building and testing
 
@@ -137,7 +139,7 @@ so there is no clock-pin slew report. The sign-off command's electrical
 check holds every pin to the library's slew limit.
 
 Sign-off's comparison of the top's netlist with its RTL (`rtl`) passed in
-runs r17 and r20 (signoff 1.6d), where r12 and r14 had left 393 registers unpaired.
+runs r17, r20 and r23 (signoff 1.6d), where r12 and r14 had left 393 registers unpaired.
 The lockstep simulation (`make lockstep-final`) still runs beside it: the
 RTL top and both final netlists run the bench side by side from equal
 start states and are compared on every clock edge at the top's outputs and
