@@ -85,8 +85,14 @@ the whole run was made again.
 
 ``levels`` fails because the partition's sign-off ran at the commit before
 the egress change, and the partition's bench uses the top's RTL as its
-surroundings. Its sign-off must run again at this commit, and the top's
-after it. The electrical check is open on four
+surroundings. The partition's whole sign-off was then made again at this
+RTL, with ``--record``, and passed with the same figures as r22's:
+
+.. code-block:: text
+
+   SIGNOFF PASS mce_site: 29 passed; not applicable: frozen, antenna, levels, faults, record
+
+The top's whole sign-off was not made again after it. The electrical check is open on four
 pins at SS:
 
 .. code-block:: text
@@ -145,3 +151,5 @@ What was not done
   LUT out of range), so that is not the fix.
 * ``make signoff`` did not run as one command. The top's views were
   committed between the build and its sign-off, as in r21.
+* The top's whole sign-off did not run again after the partition's, so
+  its ``levels`` check has not been seen to pass at this RTL.

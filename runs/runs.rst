@@ -271,6 +271,15 @@ estimates. Hold is at FF.
      - 0
      - 0 at sign-off
      - 33,676 cells, 79.1% with the partitions
+   * - r23
+     - ``mce_site``
+     - r21's GDS, whole sign-off again at the top's new RTL, passed
+     - +28.4 (estimate)
+     - 0
+     - +10.8
+     - 0
+     - 0
+     - 40,573 cells, 53.2% routed
 
 The function checks (r04) have their own record: 100% of lines and
 branches at both levels, 100% of mutants caught. The RTL is frozen at the
