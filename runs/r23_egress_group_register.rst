@@ -92,8 +92,16 @@ RTL, with ``--record``, and passed with the same figures as r22's:
 
    SIGNOFF PASS mce_site: 29 passed; not applicable: frozen, antenna, levels, faults, record
 
-The top's whole sign-off was not made again after it. The electrical check is open on four
-pins at SS:
+The top's whole sign-off was then made again on the same build, at commit
+f3b9c35, and ended open on the electrical check alone, with ``levels``
+passing and every figure as before:
+
+.. code-block:: text
+
+   PASS  levels       1 of 1 items passed, 0 s
+   SIGNOFF OPEN mce_top (not signed off): 29 passed; open: electrical; not applicable: frozen, antenna, faults, record
+
+The electrical check is open on four pins at SS:
 
 .. code-block:: text
 
@@ -151,5 +159,3 @@ What was not done
   LUT out of range), so that is not the fix.
 * ``make signoff`` did not run as one command. The top's views were
   committed between the build and its sign-off, as in r21.
-* The top's whole sign-off did not run again after the partition's, so
-  its ``levels`` check has not been seen to pass at this RTL.

@@ -264,7 +264,7 @@ estimates. Hold is at FF.
      - 78.7% with the partitions at global route
    * - r23
      - ``mce_top``
-     - GDS with the egress group word registers, whole sign-off failed (``levels``: the partition's report predates the RTL change), ``electrical`` open
+     - GDS with the egress group word registers, whole sign-off open on ``electrical`` (the first run failed ``levels`` on the partition's older report)
      - +11.8 (estimate)
      - 0
      - +18.1

@@ -30,12 +30,9 @@ Gray bus report (`doc/gray_buses.rst`), the ppm and skew simulation
 `mce_site` is **signed off**: `SIGNOFF PASS mce_site: 29 passed` (its
 whole sign-off at this RTL, after run r23's top, on the r21 partition,
 whose inputs are unchanged, with `--record`). `mce_top` is **not signed
-off**. Its whole sign-off run (r23) ended `SIGNOFF FAIL mce_top: 28 passed;
-failed: levels; open: electrical`. Setup and hold pass at every corner.
-`levels` failed because the partition's report then predated the egress
-change in the top's RTL, which the partition's bench uses too. The
-partition was signed off again after it, and the top's whole run has not
-been made again since. The open item is
+off**. Its whole sign-off run on run r23's build ended `SIGNOFF OPEN
+mce_top: 29 passed; open: electrical`. Setup and hold pass at every corner,
+and `levels` passes on the partition's renewed report. The open item is
 `electrical`: four pins over a slew limit at SS, two egress port buffers at
 the end of 138 um of channel wire and two partition pins at the far end of
 nets to two partitions. The project's flat timing passes setup and hold in
@@ -78,9 +75,6 @@ timing, power and drop figure that passes through them is an estimate.
 
 ### What is open
 
-* The top's whole sign-off must run again, since its `levels` check failed
-  on the partition's older report, which has since been renewed (record
-  r23).
 * Four pins are over a slew limit at SS: the inputs of two `m_axis_tdata`
   port buffers (0.333 and 0.331 ns against 0.32 ns) at the end of 138 um of
   wire down the egress channel, and `u_site3/reg_wdata[28]` and
