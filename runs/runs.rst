@@ -280,6 +280,15 @@ estimates. Hold is at FF.
      - 0
      - 0
      - 40,573 cells, 53.2% routed
+   * - r24
+     - ``mce_top``
+     - r23's routed database through the ECO again, with the late register tree's stage taken off and far loads repeated, GDS
+     - +16.6 (estimate)
+     - 0
+     - +17.2
+     - 0
+     - 0 (router)
+     - 33,798 cells, 79.1% with the partitions
 
 The function checks (r04) have their own record: 100% of lines and
 branches at both levels, 100% of mutants caught. The RTL is frozen at the

@@ -188,7 +188,10 @@ lassign [tree_means $site_lib] target means
 # router gave their upper nets different layers. Each tree that the
 # extracted layout shows early gets BUFx2 stages ahead of its root, as in
 # top_cts_post.tcl, until it is within half a stage of the partitions'
-# mean. A tree that came out late is left, since it has no stage to lose.
+# mean. A tree that came out late by more than half a stage loses the
+# stage next to its root, if it has one. In run r23 the egress tree stood
+# 15 ps after the mean with two stages, and its registers closed the core_clk
+# window 20 ps after the partitions' latest.
 set delay_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
 set stage 23.0
 proc insert_ahead {block master input name} {
@@ -205,7 +208,29 @@ proc insert_ahead {block master input name} {
   return $buffer
 }
 
+proc remove_ahead {root region} {
+  set input [$root findITerm A]
+  set net [$input getNet]
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    }
+  }
+  if {$driver eq "" || ![regexp "^core_clk_register_(delay|eco)${region}_\\d+\$" [$driver getName]]} {
+    return ""
+  }
+  set name [$driver getName]
+  set upstream [[$driver findITerm A] getNet]
+  $input disconnect
+  $input connect $upstream
+  odb::dbInst_destroy $driver
+  odb::dbNet_destroy $net
+  return $name
+}
+
 set added [dict create]
+set removed {}
 foreach region $trees {
   dict set added $region 0
 }
@@ -213,10 +238,22 @@ for {set round 0} {$round < 4} {incr round} {
   set changed 0
   foreach region $trees {
     set mean [dict get $means $region]
-    if {$mean eq "" || $target - $mean < $stage / 2} {
+    if {$mean eq ""} {
       continue
     }
     set root [$block findInst core_clk_register_root$region]
+    if {$mean - $target > $stage / 2 && [dict get $added $region] == 0} {
+      set name [remove_ahead $root $region]
+      if {$name ne ""} {
+        lappend removed $name
+        dict set added $region -1
+        incr changed
+      }
+      continue
+    }
+    if {$target - $mean < $stage / 2 || [dict get $added $region] < 0} {
+      continue
+    }
     set count [dict get $added $region]
     insert_ahead $block $delay_master [$root findITerm A] core_clk_register_eco${region}_$count
     dict set added $region [expr {$count + 1}]
@@ -227,7 +264,7 @@ for {set round 0} {$round < 4} {incr round} {
   }
   lassign [tree_means $site_lib] target means
 }
-puts "eco_clock: delay stages added ahead of the register trees [dict values $added]"
+puts "eco_clock: delay stages added ahead of the register trees [dict values $added], removed: [llength $removed] $removed"
 
 # SRAM lead
 # top_cts_post.tcl hangs each SRAM well ahead of its registers for the

@@ -148,6 +148,26 @@ proc eco_net_span {net} {
   return [list $driver $loads $distance $load_x $load_y]
 }
 
+# loads of a span at far_um or more from its driver
+proc eco_far_loads {span far_um} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  lassign $span driver loads
+  set far {}
+  foreach load $loads {
+    set distance [expr {(abs([lindex $driver 0] - [lindex $load 1]) + abs([lindex $driver 1] - [lindex $load 2])) / double($dbu)}]
+    if {$distance >= $far_um} {
+      lappend far $load
+    }
+  }
+  return $far
+}
+
+proc eco_repeatable {net} {
+  set name [$net getName]
+  return [expr {[eco_signal_net $net] && [$net getSigType] ne "CLOCK" && [llength [$net getBTerms]] == 0 &&
+    ![string match eco_split_net_* $name] && ![string match eco_repeat_net_* $name]}]
+}
+
 # long nets
 # A net with few loads whose extracted slew is still over the limit, less the
 # margin, is one long wire: after routing, 170 um down the egress channel to
@@ -159,19 +179,23 @@ proc eco_net_span {net} {
 # The ECO's routing gives every net new wires, and their slew then rose by up
 # to 2.8 times on the egress channel's M3 (output618/A from 155 to 433 ps at
 # SS) and 1.4 times at a partition pin (u_site3/reg_wdata[22] from 121 to
-# 171 ps) in run r21. So a net with one load far_um or more from the driver
-# is repeated whatever its slew, and a partition pin's limit takes half as
-# much margin again as a cell's.
+# 171 ps) in run r21. So every load far_um or more from its driver is
+# repeated whatever its slew, and a partition pin's limit takes twice the
+# margin of a cell's. In run r23 a 138 um wire to a port buffer and a
+# BUFx24 with one of its two partition pins 122 um away were still over
+# after routing, so a far load on a net with near ones gets a buffer of its
+# own, and a buffer that drives partition pins is a size larger.
 proc eco_repeat_long_nets {cell_limit partition_limit max_loads min_um far_um} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set nets {}
   foreach net [$block getNets] {
-    if {[eco_signal_net $net] && [$net getSigType] ne "CLOCK" && [llength [$net getBTerms]] == 0} {
-      set span [eco_net_span $net]
-      if {$span ne "" && [llength [lindex $span 1]] == 1 && [lindex $span 2] >= $far_um} {
-        dict set nets [$net getName] $net
-      }
+    if {![eco_repeatable $net]} {
+      continue
+    }
+    set span [eco_net_span $net]
+    if {$span ne "" && [llength [lindex $span 1]] <= $max_loads && [llength [eco_far_loads $span $far_um]] > 0} {
+      dict set nets [$net getName] far
     }
   }
   set far [dict size $nets]
@@ -183,36 +207,49 @@ proc eco_repeat_long_nets {cell_limit partition_limit max_loads min_um far_um} {
     set limit [expr {[$master isBlock] ? $partition_limit : $cell_limit}]
     if {[get_property $pin slew_max] > $limit} {
       set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
-      if {[eco_signal_net $net] && [$net getSigType] ne "CLOCK" && [llength [$net getBTerms]] == 0} {
-        dict set nets [$net getName] $net
+      if {[eco_repeatable $net] && ![dict exists $nets [$net getName]]} {
+        dict set nets [$net getName] slew
       }
     }
   }
-  puts "eco_repair: [dict size $nets] long nets, $far of them $far_um um or more across"
+  puts "eco_repair: [dict size $nets] long nets, $far of them with a load $far_um um or more away"
   set count 0
-  dict for {name net} $nets {
+  dict for {name reason} $nets {
+    set net [$block findNet $name]
     set span [eco_net_span $net]
     if {$span eq ""} {
       continue
     }
     lassign $span driver loads distance load_x load_y
-    if {[llength $loads] > $max_loads || $distance < $min_um ||
-        [string match eco_split_net_* $name] || [string match eco_repeat_net_* $name]} {
+    if {[llength $loads] > $max_loads} {
+      continue
+    }
+    if {$reason eq "far"} {
+      set loads [eco_far_loads $span $far_um]
+      set load_x [expr {[tcl::mathop::+ {*}[lmap load $loads {lindex $load 1}]] / double([llength $loads])}]
+      set load_y [expr {[tcl::mathop::+ {*}[lmap load $loads {lindex $load 2}]] / double([llength $loads])}]
+      set distance [expr {(abs([lindex $driver 0] - $load_x) + abs([lindex $driver 1] - $load_y)) / double($dbu)}]
+    } elseif {$distance < $min_um} {
       continue
     }
     set x [expr {([lindex $driver 0] + $load_x) / 2.0 / $dbu}]
     set y [expr {([lindex $driver 1] + $load_y) / 2.0 / $dbu}]
     set pins {}
+    set cell BUFx4f_ASAP7_75t_L
     foreach load $loads {
       set pin [get_pins -quiet [lindex $load 0]]
       if {$pin eq ""} {
         error "eco_repair: load [lindex $load 0] of $name not found"
       }
       lappend pins $pin
+      if {[[[sta::sta_to_db_inst [get_cells -of_objects $pin]] getMaster] isBlock]} {
+        set cell BUFx6f_ASAP7_75t_L
+      }
     }
-    insert_buffer -net [get_nets $name] -buffer_cell BUFx4f_ASAP7_75t_L -load_pins $pins \
+    insert_buffer -net [get_nets $name] -buffer_cell $cell -load_pins $pins \
       -location [list $x $y] -buffer_name eco_repeat_$count -net_name eco_repeat_net_$count
-    puts [format "eco_repair: %s, %d loads %.1f um away, repeated at (%.1f, %.1f)" $name [llength $loads] $distance $x $y]
+    puts [format "eco_repair: %s (%s), %d of its loads %.1f um away, repeated at (%.1f, %.1f) by %s" $name $reason \
+      [llength $loads] $distance $x $y [string map {_ASAP7_75t_L ""} $cell]]
     incr count
   }
   set inserted [llength [lsearch -all -glob [lmap inst [$block getInsts] {$inst getName}] eco_repeat_*]]
@@ -222,8 +259,8 @@ proc eco_repeat_long_nets {cell_limit partition_limit max_loads min_um far_um} {
   return $count
 }
 
-set partition_limit [expr {160.0 * (100 - 1.5 * $::env(SLEW_MARGIN)) / 100}]
-puts "eco_repair: [eco_repeat_long_nets $slew_limit $partition_limit 7 40 150] repeaters on long nets"
+set partition_limit [expr {160.0 * (100 - 2 * $::env(SLEW_MARGIN)) / 100}]
+puts "eco_repair: [eco_repeat_long_nets $slew_limit $partition_limit 7 40 120] repeaters on long nets"
 
 # each repair only from a violation, as in the shift session
 set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
