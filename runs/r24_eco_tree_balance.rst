@@ -133,3 +133,17 @@ Project checks
    clock_report: PASS mce_top slow (SPEF 6_final.spef): core_clk skew 81.5 insertion 462.6
    clock_report: PASS mce_top fast (SPEF 6_final.spef): core_clk skew 72.2 insertion 306.6
    vt_share: PASS mce_top: SLVT 1.4% of 33798 standard cells (limit 32%)
+   check_floorplan: PASS (both levels)
+   final_reports selftest: PASS, 10 of 10 bad inputs caught
+   xcheck: PASS 3000 core cycles after reset, no unknown control output (both final netlists)
+   scan_shift: PASS, 24 chains, 21424 flops, 1471 shift cycles
+   lockstep: PASS, 20 of 20 runs with no difference over 1310956 core_clk and 466100 hclk edges (0 idle m_axis_tdata samples differ), and the self-test caught an inverted grid_rd_data[0]
+
+What was not done
+-----------------
+
+* The top was not built again from its tree on, so the two changes were
+  judged on r23's routed database only.
+* ``make signoff`` did not run as one command. The top's views were
+  committed between the build and its sign-off, as in r21 and r23.
+* ``signoff run --release`` was not run.

@@ -126,7 +126,7 @@ runs r17, r20, r23 and r24 (signoff 1.6d), where r12 and r14 had left 393 regist
 The lockstep simulation (`make lockstep-final`) still runs beside it: the
 RTL top and both final netlists run the bench side by side from equal
 start states and are compared on every clock edge at the top's outputs and
-at the pins of each partition and each covariance SRAM (runs r12, r17, r20 and r23).
+at the pins of each partition and each covariance SRAM (runs r12, r17, r20, r23 and r24).
 
 Each flow stage runs again when the content of its inputs changes, not
 their dates: the Makefile keeps an md5 stamp of each stage's inputs in
