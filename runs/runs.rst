@@ -289,6 +289,15 @@ estimates. Hold is at FF.
      - 0
      - 0 (router)
      - 33,798 cells, 79.1% with the partitions
+   * - r25
+     - ``mce_top``
+     - rebuilt from the clock tree with the tree's nets in a fixed order and r24's ECO, GDS
+     - +12.6 (estimate)
+     - 0
+     - +15.9
+     - 0
+     - 0 (router)
+     - 33,907 cells, 79.1% with the partitions
 
 The function checks (r04) have their own record: 100% of lines and
 branches at both levels, 100% of mutants caught. The RTL is frozen at the

@@ -18,17 +18,17 @@ mce_site,wire_length_um,203419
 mce_top,bench_cycles,115849
 mce_top,bench_mac_lanes,2
 mce_top,bench_symbol_cycles,13824
-mce_top,cell_area_um2,4707.82
+mce_top,cell_area_um2,4716.6
 mce_top,core_area_um2,99217.5
 mce_top,die_area_um2,99502.4
 mce_top,excepted_endpoints,188
 mce_top,exceptions,16
-mce_top,hold_slack_ns,0.017176
+mce_top,hold_slack_ns,0.014832
 mce_top,max_delays_ns,0.6
 mce_top,period_ns,0.8889
-mce_top,power_mw,220.223
-mce_top,setup_slack_ns,0.016586
+mce_top,power_mw,220.257
+mce_top,setup_slack_ns,0.012625
 mce_top,symbol_lane_cycles,27648
 mce_top,synth_cells,28638
 mce_top,timed_endpoints,27224
-mce_top,wire_length_um,415078
+mce_top,wire_length_um,415746

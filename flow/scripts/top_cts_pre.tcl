@@ -211,8 +211,21 @@ foreach index {0 1 2 3} tap $scan_taps {
 }
 
 # buffers that fed only the scan_clk pins
+# The nets are taken in the order found, since a sorted list of handles
+# follows their addresses, and the order of removal sets the slots that later
+# cells and nets take.
+proc unique_objects {objects} {
+  set found {}
+  foreach object $objects {
+    if {$object ni $found} {
+      lappend found $object
+    }
+  }
+  return $found
+}
+
 set removed 0
-set frontier [lsort -unique $old_nets]
+set frontier [unique_objects $old_nets]
 while {[llength $frontier]} {
   set next {}
   foreach net $frontier {
@@ -231,7 +244,7 @@ while {[llength $frontier]} {
       lappend next $input
     }
   }
-  set frontier [lsort -unique $next]
+  set frontier [unique_objects $next]
 }
 foreach inst [$block getInsts] {
   if {[string match scan_clk_htree_* [$inst getName]]} {
@@ -297,6 +310,51 @@ foreach iterm [$core_clock getITerms] {
   dict lappend region_sinks $region $iterm
 }
 
+# clock net slots
+# The tree builder keeps its -clk_nets in a set ordered by address. New nets
+# take freed slots of the net table first, in pages whose addresses follow
+# the work folder's path, so two checkouts built the trees in another order
+# and their tops differed from the tree on (run r21). The tree's nets are
+# made in fresh, consecutive slots of one page (128 nets), so that their
+# order is the order in which they are made. Spare nets take the freed slots
+# and the rest of the page first, and are removed after.
+proc reserve_net_slots {count} {
+  set block [ord::get_db_block]
+  set last_id 0
+  foreach net [$block getNets] {
+    set last_id [expr {max($last_id, [$net getId])}]
+  }
+  set spares {}
+  while {[llength $spares] < 1000000} {
+    set net [odb::dbNet_create $block clock_net_slot_[llength $spares]]
+    lappend spares $net
+    set id [$net getId]
+    if {$id > $last_id && (($id + 1) >> 7) == (($id + $count) >> 7)} {
+      return $spares
+    }
+  }
+  error "top_cts_pre: no page with $count free net slots"
+}
+
+proc renew_net {name} {
+  set block [ord::get_db_block]
+  set old [$block findNet $name]
+  if {[llength [$old getBTerms]] > 0} {
+    error "top_cts_pre: $name has ports"
+  }
+  set new [odb::dbNet_create $block ${name}_renewed]
+  $new setSigType [$old getSigType]
+  foreach iterm [$old getITerms] {
+    $iterm disconnect
+    $iterm connect $new
+  }
+  odb::dbNet_destroy $old
+  $new rename $name
+  return $new
+}
+
+set slot_spares [reserve_net_slots [expr {[dict size $region_sinks] + 1}]]
+
 set moved {}
 set register_nets {}
 foreach region [lsort -integer [dict keys $region_sinks]] {
@@ -353,6 +411,11 @@ if {$host_clock eq ""} {
   error "top_cts_pre: found no net behind the hclk port"
 }
 set ::host_clock_net $host_clock
+set clock_nets [concat $register_nets [renew_net $host_clock]]
+foreach net $slot_spares {
+  odb::dbNet_destroy $net
+}
+puts "top_cts_pre: clock nets in net slots [join [lmap net $clock_nets {$net getId}] { }]"
 # LVT buffers took the register trees from about 440 to 310 ps.
 set ::env(CTS_ARGS) [list -sink_clustering_enable -repair_clock_nets -buf_list BUFx12f_ASAP7_75t_L \
   -clk_nets [concat [lmap net $register_nets {$net getName}] $host_clock]]

@@ -11,7 +11,7 @@ covariance to the equalizer on a 128-bit AXI4-Stream.
 
 ![routed mce_top](doc/images/mce_top_routing.png)
 
-The picture shows the routed top of run r24: the four partitions in a row
+The picture shows the routed top of run r25: the four partitions in a row
 along the south edge, the egress stream in the centre channel, and the six
 covariance SRAMs as three facing pairs along the north edge with the lanes
 and the control between them. The partition alone and both levels' clock
@@ -30,57 +30,61 @@ Gray bus report (`doc/gray_buses.rst`), the ppm and skew simulation
 Both levels are **signed off**. `mce_site`: `SIGNOFF PASS mce_site: 29
 passed`, its whole sign-off at this RTL on the r21 partition, whose inputs
 are unchanged. `mce_top`: `SIGNOFF PASS mce_top: 30 passed`, its whole
-sign-off on run r24's build, with `--record`. The project's own checks pass
+sign-off on run r25's build, with `--record`. The project's own checks pass
 on both final databases (flat timing in both modes at SS and FF, clock
 skew and insertion, floorplan, SLVT share, Gray buses, the four-state and
-scan shift simulations and the lockstep run), and `signoff/pending` holds
-no open item.
+scan shift simulations), and `signoff/pending` holds no open item. The
+lockstep run passed on run r24's build, and had not ended on r25's when
+this was written.
 
 Run r23 registered each covariance SRAM group's read word in the egress
 unit (see RTL freeze below) and signed off setup, but left four pins over a
 slew limit and 105.6 ps of `core_clk` skew across the hierarchy. Run r24
 reran only the top's ECO stage on r23's routed database: the clock session
 now takes a delay stage off a register tree that came out late, and the
-repair repeats every load 120 um or more from its driver. Both levels' views
-were committed between the build and the sign-off, so `make signoff` has
-not run as one command.
+repair repeats every load 120 um or more from its driver. Run r25 rebuilt
+the top from its clock tree with those ECO changes, after the tree builder's
+order of its clock nets was made independent of the work folder (record
+r25). Both levels' views were committed between the build and the sign-off,
+so `make signoff` has not run as one command.
 
-| target | limit | measured (run r24, partition r21) |
+| target | limit | measured (run r25, partition r21) |
 |---|---|---|
 | `mce_site` setup and hold | slack 0 at SS and FF | +28.4 ps setup at SS, +10.8 ps hold at FF (estimate) |
-| `mce_top` setup and hold | slack 0 at SS and FF | +16.6 ps setup at SS, hold +17.2 ps at FF in func and in shift (estimate) |
+| `mce_top` setup and hold | slack 0 at SS and FF | +12.6 ps setup at SS, hold +16.3 ps at FF in func and +15.9 ps in shift (estimate) |
 | throughput, lane-cycles per DMRS symbol | 27,648 | 13,824 cycles x 2 lanes = 27,648 (bench `test=workload`) |
 | required ppm and skew simulation | under 50,000 cycles, no overflow, output as the model | 35,786 cycles, fill 0 to 57 of 64, output equal, on the RTL and both final netlists |
 | partition utilization | 54% | 53.2% routed |
 | channels between partitions | 12 um | 11.868 um |
 | Gray bus delay and spread | 600 ps, 150 ps | 312.8 ps, 35.5 ps (every bus of all four instances) |
 | `mce_site` skew and insertion | 80 ps, 350 ps | `core_clk` 30.1 and 290.8 ps, `site_clk` 14.9 and 196.3 ps at SS |
-| core_clk skew and insertion across the hierarchy | 100 ps, 600 ps from the port | 85.0 ps, 463.8 ps (flat timing at SS), 72.4 and 304.9 ps at FF |
-| flat timing of the whole slice | slack 0 in both modes at SS and FF | setup +16.7 ps at SS in func, hold +10.8 ps at FF, no pin over a slew or capacitance limit |
-| SLVT share | 32% | 5.4% (`mce_site`), 1.4% (`mce_top`) |
+| core_clk skew and insertion across the hierarchy | 100 ps, 600 ps from the port | 83.5 ps, 478.3 ps (flat timing at SS), 76.0 and 314.6 ps at FF |
+| flat timing of the whole slice | slack 0 in both modes at SS and FF | setup +12.6 ps at SS in func, hold +7.5 ps at FF in shift, no pin over a slew or capacitance limit |
+| SLVT share | 32% | 5.4% (`mce_site`), 1.9% (`mce_top`) |
 | static IR drop | 0.5% partition, 2.5% top | 0.40% (`mce_site`), 2.04% on the worse rail (`mce_top`), estimates |
 | slew, capacitance, fanout | the library's limits, 160 ps at a partition's data inputs | within at both levels |
-| power, sustained workload | none | 39.4 mW each partition, 220.2 mW the slice (estimates) |
+| power, sustained workload | none | 39.4 mW each partition, 220.3 mW the slice (estimates) |
 | mutants caught | 26 of 30, 14 of 20 in control | 100% and 95% (`mce_top`), 100% and 85% (`mce_site`) |
 | line and branch coverage | 90% | 100% and 100% at both levels, two reasoned exclusions |
-| cells | 25,000 a partition and 18,000 the top, planned | 37,611 a partition at synthesis (40,573 placed), 28,638 the top at two lanes at synthesis (33,798 placed) |
+| cells | 25,000 a partition and 18,000 the top, planned | 37,611 a partition at synthesis (40,573 placed), 28,638 the top at two lanes at synthesis (33,907 placed) |
 
 The SRAM and register file views exist at the typical corner only, so every
 timing, power and drop figure that passes through them is an estimate.
 
 ### What is open
 
-* Two top builds from the same inputs at different paths differed from
-  the clock tree on, because the tree builder takes its clock nets in the
-  order of their addresses (records r21 and r23). So the committed views
-  come from the build that was signed off, and a clean checkout is not
-  known to rebuild them byte for byte.
+* The top's tree stage now comes out byte for byte equal in any work
+  folder, and its global route gave equal figures and layout in two
+  folders, but detailed routing, the ECO and the final stage were not
+  built twice (record r25). So a clean checkout is not yet shown to
+  rebuild the committed views byte for byte.
 * `make signoff` has not run as one command from a clean checkout.
 * `signoff run --release` has not been run.
 
-Closed in r24: the four slew pins and the `core_clk` skew across the
-hierarchy. Closed in r22 and r23: flat timing's setup miss on the idle
-test ports, and the top's DRC, routing and LVS faults of r21's final stage.
+Closed in r24 and r25: the four slew pins, the `core_clk` skew across the
+hierarchy, and the tree order that followed the work folder. Closed in r22
+and r23: flat timing's setup miss on the idle test ports, and the top's
+DRC, routing and LVS faults of r21's final stage.
 
 ## Building and testing
 
@@ -122,7 +126,7 @@ so there is no clock-pin slew report. The sign-off command's electrical
 check holds every pin to the library's slew limit.
 
 Sign-off's comparison of the top's netlist with its RTL (`rtl`) passed in
-runs r17, r20, r23 and r24 (signoff 1.6d), where r12 and r14 had left 393 registers unpaired.
+runs r17, r20, r23, r24 and r25 (signoff 1.6d), where r12 and r14 had left 393 registers unpaired.
 The lockstep simulation (`make lockstep-final`) still runs beside it: the
 RTL top and both final netlists run the bench side by side from equal
 start states and are compared on every clock edge at the top's outputs and
