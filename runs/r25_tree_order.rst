@@ -132,6 +132,7 @@ Project checks
    final_reports selftest: PASS, 10 of 10 bad inputs caught
    xcheck: PASS 3000 core cycles after reset, no unknown control output (both final netlists)
    scan_shift: PASS, 24 chains, 21424 flops, 1471 shift cycles
+   lockstep: PASS, 20 of 20 runs with no difference over 1310956 core_clk and 466100 hclk edges (0 idle m_axis_tdata samples differ), and the self-test caught an inverted grid_rd_data[0]
 
 What was not done
 -----------------

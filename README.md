@@ -33,9 +33,8 @@ are unchanged. `mce_top`: `SIGNOFF PASS mce_top: 30 passed`, its whole
 sign-off on run r25's build, with `--record`. The project's own checks pass
 on both final databases (flat timing in both modes at SS and FF, clock
 skew and insertion, floorplan, SLVT share, Gray buses, the four-state and
-scan shift simulations), and `signoff/pending` holds no open item. The
-lockstep run passed on run r24's build, and had not ended on r25's when
-this was written.
+scan shift simulations and the lockstep run), and `signoff/pending` holds
+no open item.
 
 Run r23 registered each covariance SRAM group's read word in the egress
 unit (see RTL freeze below) and signed off setup, but left four pins over a
@@ -73,10 +72,10 @@ timing, power and drop figure that passes through them is an estimate.
 
 ### What is open
 
-* The top's tree stage now comes out byte for byte equal in any work
-  folder, and its global route gave equal figures and layout in two
-  folders, but detailed routing, the ECO and the final stage were not
-  built twice (record r25). So a clean checkout is not yet shown to
+* The top's tree stage came out byte for byte equal in three work
+  folders, and its global route gave equal figures and layout in two,
+  but detailed routing, the ECO and the final stage were not built twice
+  (record r25). So a clean checkout is not yet shown to
   rebuild the committed views byte for byte.
 * `make signoff` has not run as one command from a clean checkout.
 * `signoff run --release` has not been run.
@@ -130,7 +129,7 @@ runs r17, r20, r23, r24 and r25 (signoff 1.6d), where r12 and r14 had left 393 r
 The lockstep simulation (`make lockstep-final`) still runs beside it: the
 RTL top and both final netlists run the bench side by side from equal
 start states and are compared on every clock edge at the top's outputs and
-at the pins of each partition and each covariance SRAM (runs r12, r17, r20, r23 and r24).
+at the pins of each partition and each covariance SRAM (runs r12, r17, r20, r23, r24 and r25).
 
 Each flow stage runs again when the content of its inputs changes, not
 their dates: the Makefile keeps an md5 stamp of each stage's inputs in
