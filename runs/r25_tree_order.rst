@@ -142,4 +142,9 @@ What was not done
   tree and, in figures and layout, its global route.
 * ``make signoff`` did not run as one command. The top's views were
   committed between the build and its sign-off.
+* ``scan_stitch.tcl``, which both levels run at placement, still takes the
+  nets whose buffers it removes from ``lsort -unique`` of their handles,
+  which orders them by address. It was left as it is, since a change
+  rebuilds the partition, and the top's placements came out equal in two
+  folders (r21), as did a clean rebuild of the partition.
 * ``signoff run --release`` was not run.
