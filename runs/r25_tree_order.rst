@@ -147,4 +147,7 @@ What was not done
   which orders them by address. It was left as it is, since a change
   rebuilds the partition, and the top's placements came out equal in two
   folders (r21), as did a clean rebuild of the partition.
-* ``signoff run --release`` was not run.
+* ``signoff run --release`` ran later on this build, at both levels, and
+  passed: ``SIGNOFF PASS mce_site: 30 passed`` and ``SIGNOFF PASS mce_top:
+  31 passed; not applicable: frozen, antenna, faults``, with the record
+  check's figures equal to ``runs/signoff.csv``.

@@ -78,7 +78,11 @@ timing, power and drop figure that passes through them is an estimate.
   (record r25). So a clean checkout is not yet shown to
   rebuild the committed views byte for byte.
 * `make signoff` has not run as one command from a clean checkout.
-* `signoff run --release` has not been run.
+
+`signoff run --release`, which applies the release bars and lets no item
+stay open, passed on run r25's build at both levels:
+`SIGNOFF PASS mce_site: 30 passed` and `SIGNOFF PASS mce_top: 31 passed`
+(the record check included, with figures as recorded).
 
 Closed in r24 and r25: the four slew pins, the `core_clk` skew across the
 hierarchy, and the tree order that followed the work folder. Closed in r22
