@@ -11,10 +11,11 @@ registers and protocols are specified in the interface specification, and
 the arithmetic, floorplan and clock structure in the specification.
 
 The partition's figures below come from run r14, which built both levels
-from a clean checkout, and run r20 rebuilt the partition to the same
-views. The top's figures come from run r20 where it measured them, and
-otherwise from run r17, whose clock tree and routing r20 kept. ``mce_site`` is signed
-off. ``mce_top`` is not signed off yet (see Open items).
+from a clean checkout. Runs r20 and r21 rebuilt the partition, again from
+a clean checkout, to the same layout. The top's figures come from run
+r25, which rebuilt the top from its clock tree. Both levels are signed
+off, and the release sign-off passed on run r25's build at both levels
+(see Sign-off state).
 
 Views
 -----
@@ -90,7 +91,8 @@ budgets. A chip flow without that file must replace each
 (see Port budgets). The ``*.flow.sdc`` files are the flow's own, with the
 test inputs left free, and are not meant for sign-off.
 
-The partition's views were built in run r14 (and again, equal, in r20) and the top's in run r20.
+The partition's views were last built in run r21, on the layout of run
+r14, and the top's in run r25.
 
 Pins
 ----
@@ -102,8 +104,8 @@ egress stream in the centre channel, site 2 and site 3. Within a site group
 The north edge holds the configuration port, the core clock and reset, and
 the test port, in a run of 27 um at its centre. Every pin is on M5 except
 half of the egress pins, which alternate between M5 and M7. The positions
-are those of the committed abstract (run r14), in um from the block's
-south-west corner.
+are those of the committed abstract, to which run r25's abstract is equal,
+in um from the block's south-west corner.
 
 .. list-table::
    :header-rows: 1
@@ -159,7 +161,7 @@ Clocks
 ------
 
 Every clock is propagated. The table gives each clock's arrival at its
-registers' clock pins, counted from its port, in run r17. The ``core_clk``
+registers' clock pins, counted from its port, in run r25. The ``core_clk``
 figures come from flat timing of the routed top with its four partitions,
 whose mean is taken midway between early and late arrival over every clock
 pin. The other clocks' figures come from the top's clock report, which sees
@@ -176,36 +178,36 @@ arrivals.
      - FF (ps)
    * - ``core_clk``
      - north
-     - 5,109 pins in the top and 3,665 in each partition
-     - mean 427.0, latest 489.8
-     - mean 272.1, latest 314.4
+     - 5,599 pins in the top and 3,665 in each partition
+     - mean 423.9, latest 478.3
+     - mean 271.7, latest 314.6
    * - ``hclk``
      - north
      - 85 pins in the top
-     - 433.3 to 435.5
-     - 219.3 to 221.2
+     - 430.6 to 432.7
+     - 217.6 to 219.8
    * - ``site_clkP``
      - south, in site group P
      - 327 pins in partition P
      - 189.0 to 216.8
-     - 100.8 to 119.9
+     - 100.8 to 120.0
 
 The insertion delay of ``core_clk`` may be at most 600 ps from the port, so
 that the slice's registers match the neighbouring slices and the equalizer.
 Every slice is the same block, so slices stay matched as long as the chip
 feeds their ``core_clk`` ports with equal delay. The equalizer's registers
 must be balanced to this slice's mean, because the egress budget counts from
-it. Within the slice the partitions' registers see ``core_clk`` 386.1 to
-477.6 ps after the port at SS (early to late), and the top's own 350.5 to
-489.8 ps, so the late arrivals spread by 89.6 ps against the 100 ps
+it. Within the slice the partitions' registers see ``core_clk`` 380.6 to
+478.3 ps after the port at SS (early to late), and the top's own 345.7 to
+476.4 ps, so the late arrivals spread by 83.5 ps against the 100 ps
 allowed.
 
 The site clocks are independent lane clocks of 390.625 MHz +/-100 ppm. They
 need no relation to each other or to ``core_clk``, and each crosses into
 ``core_clk`` only in its partition's elastic buffer. ``hclk`` is the fabric
 clock, 400 MHz, and crosses only in the configuration bridge. In ``shift``
-``scan_clk`` reaches the top's registers at a mean of 483.0 ps at SS
-and 294.6 ps at FF (sign-off figures, run r20).
+``scan_clk`` reaches the top's registers at a mean of 503.7 ps at SS
+and 310.1 ps at FF (sign-off figures, run r25).
 
 Port budgets
 ------------
@@ -224,7 +226,7 @@ a minimum delay of 0 ps, so hold is checked with nothing outside.
    * - ports
      - clock
      - input / output budget (ps)
-     - counts from, at SS / FF (r20)
+     - counts from, at SS / FF (sign-off, run r25)
    * - ``sP_axis_*`` (ingress)
      - ``site_clkP``
      - 1150 / 1150
@@ -232,11 +234,11 @@ a minimum delay of 0 ps, so hold is checked with nothing outside.
    * - ``m_axis_*`` (egress)
      - ``core_clk``
      - 355 / 355
-     - the top's mean, 427.6 / 267.8 ps after the port
+     - the top's mean, 424.1 / 268.9 ps after the port
    * - ``ahb_*``
      - ``hclk``
      - 1375 / 1375
-     - the top's mean, 405.6 / 206.3 ps after the port
+     - the top's mean, 401.4 / 204.6 ps after the port
    * - ``scan_in``, ``scan_out`` in ``func``
      - the chain's clock
      - 200 / 200
@@ -244,7 +246,7 @@ a minimum delay of 0 ps, so hold is checked with nothing outside.
    * - every port in ``shift``
      - ``scan_clk``
      - 3000 / 3000
-     - the top's mean, 483.0 / 294.6 ps after the port
+     - the top's mean, 503.7 / 310.1 ps after the port
 
 The top has no register on a site clock, because each site clock has only a
 port buffer in the top before its partition. The top's sign-off sees the
@@ -349,11 +351,11 @@ The power is the sign-off figure from the testbench's sustained workload
      - 0.40% (``VSS``) against 0.5%
      - r14
    * - ``mce_top``, whole slice
-     - 218.9
-     - four partitions and covariance SRAMs 200.5, the top's clock,
-       registers and logic 18.4
-     - 2.04% (14.3 mV) on the worse rail against 2.5%
-     - r20
+     - 220.3
+     - four partitions and covariance SRAMs 200.5, the top's clock 5.9,
+       registers 9.1, logic 4.7
+     - 2.04% (14.3 mV, ``VDD``) against 2.5%
+     - r25
 
 The drop budget is 3% of the supply, shared as 0.5% inside each partition
 and 2.5% in the top.
@@ -366,10 +368,11 @@ high shifts every chain by one flop on each rising ``scan_clk`` edge, at up
 to 100 MHz. The functional clocks can be stopped, and the scan shift
 simulation of the final netlists holds them low and leaves the resets
 unconnected. The slice has 24 chains (``scan_in[c]`` to ``scan_out[c]``)
-and 20,934 scan flops, and each chain stays in one clock domain. The
+and 21,424 scan flops, and each chain stays in one clock domain. The
 lengths come from the chain reports of the flow's tree stage, where the
-chains are ordered by clock leaf (``build/mce_site/scan_chains.rpt`` and
-``build/mce_top/scan_chains.rpt`` of runs r14 and r17).
+chains are ordered by clock leaf (``build/mce_site/scan_chains.rpt`` of
+the partition's run r21 build and ``build/mce_top/scan_chains.rpt`` of run
+r25).
 
 .. list-table::
    :header-rows: 1
@@ -397,12 +400,12 @@ chains are ordered by clock leaf (``build/mce_site/scan_chains.rpt`` and
    * - 16, 17, 19, 21
      - top
      - ``core_clk``
-     - 728
+     - 798
      - as shifted in
    * - 18, 20, 22
      - top
      - ``core_clk``
-     - 729
+     - 799
      - inverted
    * - 23
      - top
@@ -417,8 +420,8 @@ longest chains set the shift time: 1,215 ``scan_clk`` cycles, 12.15 us at
 one flop of that length, so the shift time is not set by a few long
 chains, and the top's chains are shorter because each partition's port
 count fixes its chains. ``make scan-sim-final`` shifted 1,471 cycles
-through all 24 chains of the r20 netlists and found every chain at its
-length and polarity.
+through all 24 chains of run r25's final netlists and found every chain at
+its length and polarity.
 
 Estimates
 ---------
@@ -432,20 +435,21 @@ macros' stated power (2.5 mW per 256x64 SRAM, 1.5 mW per register file and
 4 mW per 64x256 SRAM). The clock arrivals, the Gray pointer figures and the
 scan lengths rest on standard cells alone.
 
-Open items
-----------
+Sign-off state
+--------------
 
-The top is routed to GDS and has run the whole sign-off, which ended
-with ``electrical`` open and ``routing``, ``drc`` and ``lvs`` failing (run r21). Every miss stands in
-``signoff/pending``. Those that an integrator sees are these:
+Both levels pass their whole sign-off, and ``signoff/pending`` holds no
+open item. The top's sign-off with ``--record`` on run r25's build ended
+with ``SIGNOFF PASS mce_top: 30 passed``. The release sign-off
+(``signoff run --release``), which lets no item stay open, then passed on
+the same build at both levels, with ``SIGNOFF PASS mce_site: 30 passed``
+and ``SIGNOFF PASS mce_top: 31 passed``.
 
-* The inputs of two ``m_axis_tdata`` port buffers have 0.421 and 0.342 ns
-  of slew against 0.32 ns at SS, and ``u_site3/reg_wdata[22]`` has 0.163 ns
-  against the view's 0.16 ns at FF. The port outputs meet the 355 ps
-  budget.
-* The r21 top's GDS first lacked the router's patch metal. The committed
-  flow keeps it, and its rerun layout passes sign-off's routing and LVS
-  checks, but DRC has not run on it.
-* The project's flat timing misses setup at SS in ``func`` by up to 30.5 ps
-  on ``scan_in`` ports, which are idle in that mode. The top's sign-off,
-  which reads the partitions' Liberty views, passes them.
+An integrator should still note the following:
+
+* Every figure that rests on the SRAM and register file views is an
+  estimate, as described under Estimates.
+* Three control mutants survive at the partition. They are listed in the
+  run r17 record, section Control mutants at the site.
+* ``make signoff``, which builds both levels from a clean checkout and
+  signs them off in one command, is being run as run r26.
