@@ -439,11 +439,14 @@ Sign-off state
 --------------
 
 Both levels pass their whole sign-off, and ``signoff/pending`` holds no
-open item. The top's sign-off with ``--record`` on run r25's build ended
-with ``SIGNOFF PASS mce_top: 30 passed``. The release sign-off
-(``signoff run --release``), which lets no item stay open, then passed on
-the same build at both levels, with ``SIGNOFF PASS mce_site: 30 passed``
-and ``SIGNOFF PASS mce_top: 31 passed``.
+open item. Run r26 built both levels from a clean checkout in one ``make
+signoff`` and ended with ``SIGNOFF PASS mce_site: 29 passed`` and
+``SIGNOFF PASS mce_top: 30 passed``, both with ``--record``. Its layouts,
+netlists and views are equal to those of runs r21 (partition) and r25
+(top), from which the figures in these notes come. The release sign-off (``signoff run --release``), which lets
+no item stay open, passed on run r25's build at both levels, with
+``SIGNOFF PASS mce_site: 30 passed`` and ``SIGNOFF PASS mce_top: 31
+passed``.
 
 An integrator should still note the following:
 
@@ -451,5 +454,3 @@ An integrator should still note the following:
   estimate, as described under Estimates.
 * Three control mutants survive at the partition. They are listed in the
   run r17 record, section Control mutants at the site.
-* ``make signoff``, which builds both levels from a clean checkout and
-  signs them off in one command, is being run as run r26.

@@ -110,11 +110,12 @@ change), and the whole sign-off ran with ``--record``:
    SIGNOFF PASS mce_top: 30 passed; not applicable: frozen, antenna, faults, record
 
 Setup is +12.6 ps at SS (``u_grid_reader.res_prb`` into
-``u_grid_reader.res_active``), hold +16.3 ps at FF in ``func`` and
-+15.9 ps in ``shift``, IR drop 2.04% on VDD and 2.03% on VSS, and the
-slice draws 220.3 mW in the workload (estimates, as they rest on the
-SRAMs' typical views). Coverage was 100% of lines and branches, and
-mutants 100% and 95% in control.
+``u_grid_reader.res_active``), hold +16.3 ps at FF in ``func`` and, in
+``shift``, +15.9 ps between registers and +14.8 ps at the
+``ahb_hrdata[8]`` output (the run's hold figure), IR drop 2.04% on VDD
+and 2.03% on VSS, and the slice draws 220.3 mW in the workload
+(estimates, as they rest on the SRAMs' typical views). Coverage was 100%
+of lines and branches, and mutants 100% and 95% in control.
 
 Project checks
 --------------

@@ -294,7 +294,25 @@ estimates. Hold is at FF.
      - rebuilt from the clock tree with the tree's nets in a fixed order and r24's ECO, GDS
      - +12.6 (estimate)
      - 0
-     - +15.9
+     - +14.8
+     - 0
+     - 0 (router)
+     - 33,907 cells, 79.1% with the partitions
+   * - r26
+     - ``mce_site``
+     - GDS from a clean checkout in one ``make signoff``, layout and views equal to r21's, whole sign-off passed
+     - +28.4 (estimate)
+     - 0
+     - +10.8
+     - 0
+     - 0
+     - 40,573 cells, 53.2% routed
+   * - r26
+     - ``mce_top``
+     - GDS from a clean checkout in the same ``make signoff``, layout and views equal to r25's, whole sign-off passed
+     - +12.6 (estimate)
+     - 0
+     - +14.8
      - 0
      - 0 (router)
      - 33,907 cells, 79.1% with the partitions

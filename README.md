@@ -11,11 +11,11 @@ covariance to the equalizer on a 128-bit AXI4-Stream.
 
 ![routed mce_top](doc/images/mce_top_routing.png)
 
-The picture shows the routed top of run r25: the four partitions in a row
-along the south edge, the egress stream in the centre channel, and the six
-covariance SRAMs as three facing pairs along the north edge with the lanes
-and the control between them. The partition alone and both levels' clock
-nets are in `doc/images`.
+The picture shows the routed top of run r25, which run r26 rebuilt equal:
+the four partitions in a row along the south edge, the egress stream in
+the centre channel, and the six covariance SRAMs as three facing pairs
+along the north edge with the lanes and the control between them. The
+partition alone and both levels' clock nets are in `doc/images`.
 
 ## Release 1.0
 
@@ -27,14 +27,16 @@ Gray bus report (`doc/gray_buses.rst`), the ppm and skew simulation
 (`doc/ppm_simulation.rst`) and the integration notes
 (`doc/integration.rst`).
 
-Both levels are **signed off**. `mce_site`: `SIGNOFF PASS mce_site: 29
-passed`, its whole sign-off at this RTL on the r21 partition, whose inputs
-are unchanged. `mce_top`: `SIGNOFF PASS mce_top: 30 passed`, its whole
-sign-off on run r25's build, with `--record`. The project's own checks pass
-on both final databases (flat timing in both modes at SS and FF, clock
-skew and insertion, floorplan, SLVT share, Gray buses, the four-state and
-scan shift simulations and the lockstep run), and `signoff/pending` holds
-no open item.
+Both levels are **signed off** by run r26, one `make signoff` from a
+clean checkout of commit d2fc024 with an empty build folder:
+`SIGNOFF PASS mce_site: 29 passed` and `SIGNOFF PASS mce_top: 30 passed`,
+both with `--record`. The project's own checks passed on both final
+databases (flat timing in both modes at SS and FF, clock skew and
+insertion, floorplan, SLVT share, Gray buses, the four-state and scan shift
+simulations and the lockstep run), and `signoff/pending` holds no open
+item. Both levels came out equal to the committed views byte for byte, and
+to the builds of runs r21 (partition) and r25 (top) in layout, netlist and
+parasitics (record r26).
 
 Run r23 registered each covariance SRAM group's read word in the egress
 unit (see RTL freeze below) and signed off setup, but left four pins over a
@@ -44,13 +46,12 @@ now takes a delay stage off a register tree that came out late, and the
 repair repeats every load 120 um or more from its driver. Run r25 rebuilt
 the top from its clock tree with those ECO changes, after the tree builder's
 order of its clock nets was made independent of the work folder (record
-r25). Both levels' views were committed between the build and the sign-off,
-so `make signoff` has not run as one command.
+r25).
 
-| target | limit | measured (run r25, partition r21) |
+| target | limit | measured (run r26) |
 |---|---|---|
 | `mce_site` setup and hold | slack 0 at SS and FF | +28.4 ps setup at SS, +10.8 ps hold at FF (estimate) |
-| `mce_top` setup and hold | slack 0 at SS and FF | +12.6 ps setup at SS, hold +16.3 ps at FF in func and +15.9 ps in shift (estimate) |
+| `mce_top` setup and hold | slack 0 at SS and FF | +12.6 ps setup at SS, hold +16.3 ps at FF in func, and in shift +15.9 ps between registers and +14.8 ps at the `ahb_hrdata[8]` output (estimate) |
 | throughput, lane-cycles per DMRS symbol | 27,648 | 13,824 cycles x 2 lanes = 27,648 (bench `test=workload`) |
 | required ppm and skew simulation | under 50,000 cycles, no overflow, output as the model | 35,786 cycles, fill 0 to 57 of 64, output equal, on the RTL and both final netlists |
 | partition utilization | 54% | 53.2% routed |
@@ -72,22 +73,13 @@ timing, power and drop figure that passes through them is an estimate.
 
 ### What is open
 
-* The top's tree stage came out byte for byte equal in three work
-  folders, and its global route gave equal figures and layout in two,
-  but detailed routing, the ECO and the final stage were not built twice
-  (record r25). So a clean checkout is not yet shown to
-  rebuild the committed views byte for byte.
-* `make signoff` has not run as one command from a clean checkout.
-
-`signoff run --release`, which applies the release bars and lets no item
-stay open, passed on run r25's build at both levels:
-`SIGNOFF PASS mce_site: 30 passed` and `SIGNOFF PASS mce_top: 31 passed`
-(the record check included, with figures as recorded).
-
-Closed in r24 and r25: the four slew pins, the `core_clk` skew across the
-hierarchy, and the tree order that followed the work folder. Closed in r22
-and r23: flat timing's setup miss on the idle test ports, and the top's
-DRC, routing and LVS faults of r21's final stage.
+No sign-off item is open. `signoff run --release`, which applies the
+release bars and lets no item stay open, passed on run r25's build at both
+levels (`SIGNOFF PASS mce_site: 30 passed`, `SIGNOFF PASS mce_top: 31
+passed`), and was not repeated on run r26's equal build. Three control
+mutants survive at the partition: two in the elastic buffer, whose port
+traces equal the design's cycle for cycle, and bit 21 of the `SYMBOLS`
+counter, which needs 2^21 symbols to show (records r04 and r17).
 
 ## Building and testing
 
