@@ -140,3 +140,7 @@ built = "build/mce_site/mce_site.lef"
 [[rebuilt]]
 committed = "views/mce_site_*.lib"
 built = "build/mce_site/mce_site_*.lib"
+
+[[rebuilt]]
+committed = "views/mce_site.*.sdc"
+built = "build/mce_site/mce_site.*.sdc"

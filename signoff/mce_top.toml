@@ -148,3 +148,7 @@ built = "build/mce_top/mce_top.lef"
 [[rebuilt]]
 committed = "views/mce_top_*.lib"
 built = "build/mce_top/mce_top_*.lib"
+
+[[rebuilt]]
+committed = "views/mce_top.*.sdc"
+built = "build/mce_top/mce_top.*.sdc"

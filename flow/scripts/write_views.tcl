@@ -6,6 +6,7 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(PLATFORM_TCL)
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
+source [file join [file dirname [info script]] liberty_order.tcl]
 read_db $::env(RESULTS_DIR)/6_final.odb
 read_spef $::env(RESULTS_DIR)/6_final.spef
 
@@ -34,7 +35,7 @@ write_timing_model -scene $corner $view
 # close to what flat timing reads.
 set input_limit 160.0
 set file [open $view]
-set lines [split [read $file] "\n"]
+set lines [sort_timing_groups [split [read $file] "\n"]]
 close $file
 set limited {}
 set inputs 0
