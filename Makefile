@@ -285,6 +285,38 @@ views: $(BUILD)/mce_site/views.done $(BUILD)/mce_top/views.done
 	done
 	ls $(VIEWS)
 
+# The hand-off constraints, read with nothing but the hand-off views and the
+# PDK, against each level's sign-off figures in every mode and corner. The
+# self-test moves the top's egress output budget at SS by 20 ps, which the
+# comparison must reject.
+HANDOFF_CHECK = $(BUILD)/handoff_check
+handoff_sessions = for level in mce_site mce_top; do for mode in func shift; do for corner in slow typical fast; do \
+	echo $$level $$mode $$corner; done; done; done
+.PHONY: handoff-check
+handoff-check: views
+	rm -rf $(HANDOFF_CHECK)
+	mkdir -p $(HANDOFF_CHECK)/bad_views
+	$(handoff_sessions) | xargs -P $(NUM_CORES) -L 1 sh -c 'LEVEL=$$0 MODE=$$1 CORNER=$$2 VIEWS=$(VIEWS) \
+		FLOW_HOME=$(FLOW_HOME) sta -no_init -no_splash -exit -threads 1 scripts/handoff_timing.tcl \
+		> $(HANDOFF_CHECK)/$$0.$$1.$$2.log 2>&1'
+	! grep -h 'handoff_timing: ERROR' $(HANDOFF_CHECK)/*.log
+	cat $(HANDOFF_CHECK)/*.log | grep '^handoff_timing:' > $(HANDOFF_CHECK)/timing.txt
+	$(PYTHON) scripts/handoff_compare.py $(HANDOFF_CHECK)/timing.txt $(BUILD)/signoff/mce_site/report.json \
+		$(BUILD)/signoff/mce_top/report.json > $(HANDOFF_CHECK)/compare.txt || { cat $(HANDOFF_CHECK)/compare.txt; exit 1; }
+	tail -n 1 $(HANDOFF_CHECK)/compare.txt
+	for file in $(VIEWS)/*; do ln -sf $$(readlink -f $$file) $(HANDOFF_CHECK)/bad_views/; done
+	rm $(HANDOFF_CHECK)/bad_views/mce_top.func.slow.sdc
+	awk '/^set_output_delay -clock core_clk -max/ { $$5 = $$5 + 20 } { print }' $(VIEWS)/mce_top.func.slow.sdc \
+		> $(HANDOFF_CHECK)/bad_views/mce_top.func.slow.sdc
+	LEVEL=mce_top MODE=func CORNER=slow VIEWS=$(HANDOFF_CHECK)/bad_views FLOW_HOME=$(FLOW_HOME) \
+		sta -no_init -no_splash -exit -threads 1 scripts/handoff_timing.tcl > $(HANDOFF_CHECK)/bad.log 2>&1
+	{ grep -v '^handoff_timing: mce_top func slow ' $(HANDOFF_CHECK)/timing.txt; \
+		grep '^handoff_timing:' $(HANDOFF_CHECK)/bad.log; } > $(HANDOFF_CHECK)/bad_timing.txt
+	! $(PYTHON) scripts/handoff_compare.py $(HANDOFF_CHECK)/bad_timing.txt $(BUILD)/signoff/mce_site/report.json \
+		$(BUILD)/signoff/mce_top/report.json > $(HANDOFF_CHECK)/bad_compare.txt
+	grep -q '^handoff_compare: FAIL' $(HANDOFF_CHECK)/bad_compare.txt
+	echo "handoff-check: selftest PASS, $$(tail -n 1 $(HANDOFF_CHECK)/bad_compare.txt | cut -d' ' -f2-)"
+
 # The hand-off abstracts and constraints in the repository, which sign-off
 # holds equal to the rebuilt views ([[rebuilt]])
 abstracts: $(BUILD)/mce_site/views.done $(BUILD)/mce_top/views.done
