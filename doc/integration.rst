@@ -13,9 +13,9 @@ the arithmetic, floorplan and clock structure in the specification.
 The partition's figures below come from run r14, which built both levels
 from a clean checkout. Runs r20 and r21 rebuilt the partition, again from
 a clean checkout, to the same layout. The top's figures come from run
-r25, which rebuilt the top from its clock tree. Both levels are signed
-off, and the release sign-off passed on run r25's build at both levels
-(see Sign-off state).
+r25, which rebuilt the top from its clock tree. Runs r26 and r27 rebuilt
+both to the same layout and views. Both levels are signed off (see
+Sign-off state).
 
 Views
 -----
@@ -59,9 +59,11 @@ holds them equal to the rebuilt ones.
      - ``mce_site.spef``
      - the final stage's extraction
    * - constraints
-     - ``mce_top.func.sdc``, ``mce_top.shift.sdc``
-     - ``mce_site.func.sdc``, ``mce_site.shift.sdc``
-     - copied from ``constraints/``, with the files that they source
+     - ``mce_top.MODE.CORNER.sdc``
+     - ``mce_site.MODE.CORNER.sdc``
+     - one file for each mode (``func``, ``shift``) and corner (``slow``,
+       ``typical``, ``fast``), written from the routed database by
+       ``flow/scripts/write_handoff_sdc.tcl`` (see Hand-off constraints)
 
 Each Liberty view is written in its own session because, with several
 corners loaded, the fast view got the slow corner's clock-to-output times.
@@ -81,18 +83,97 @@ serves every corner. ``mce_top.spef`` covers the top's own nets. A flat
 analysis reads ``mce_site.spef`` into each instance as well
 (``read_spef -path u_site0`` and so on), as ``scripts/flat_timing.tcl`` does.
 
-The mode files source ``mce_electrical.sdc`` and the crossing and reset
-files by their paths from the project root (``constraints/...``), so they
-are read from the folder that holds ``constraints/``. They also source the
-sign-off command's ``sdc.tcl``
-(``/opt/signoff/sdc.tcl``), which provides ``at_mean_arrival`` for the port
-budgets. A chip flow without that file must replace each
-``at_mean_arrival`` reference by a reference pin or a latency of its own
-(see Port budgets). The ``*.flow.sdc`` files are the flow's own, with the
-test inputs left free, and are not meant for sign-off.
+A Liberty view's text depends only on its content. ``write_timing_model``
+gives a pin's timing groups in the order in which it meets the clocks, and
+that order differed between two machines for the top's ``scan_en``, so the
+flow sorts each pin's timing groups by related pin and timing type.
 
 The partition's views were last built in run r21, on the layout of run
-r14, and the top's in run r25.
+r14, and the top's in run r25. Run r27 wrote both levels' views again, with
+the sorted timing groups and the hand-off constraints, and wrote them a
+second time in another work folder at another thread count, with equal
+results.
+
+Hand-off constraints
+~~~~~~~~~~~~~~~~~~~~
+
+The project's own mode files in ``constraints/`` count every port budget
+from a register's clock pin, through ``at_mean_arrival`` of the sign-off
+command's ``sdc.tcl``, and a chip flow has neither that file nor the
+command. So the views carry stand-alone constraints, one file per level,
+mode and corner, which read with the hand-off netlist, SPEF and Liberty and
+the PDK alone. Each holds the clocks, uncertainties, case analysis, port
+drive and load, derates, crossing and reset bounds of the project's files,
+command for command and with their comments, and every port delay as a
+plain number from the clock port. We write one file per corner rather than
+a clock latency, because the reference register's arrival differs between
+the corners.
+
+Sign-off counts a maximum delay from the reference register's late clock
+arrival and a minimum delay from its early one. The hand-off files do the
+same in plain numbers: an input's budget has the arrival added, since the
+launching register outside sits there, and an output's has it taken off,
+since the capturing register sits there. The files set the analysis type
+to on-chip variation, and a reader must also time removal and recovery
+checks, as sign-off does (in OpenSTA, ``sta::set_recovery_removal_checks_enabled 1``).
+
+The arrivals counted in (late / early, ps, run r27):
+
+.. list-table::
+   :header-rows: 1
+
+   * - level, mode
+     - clock
+     - SS
+     - TT
+     - FF
+   * - ``mce_top``, ``func``
+     - ``core_clk`` (egress, test port)
+     - 455.0 / 393.1
+     - 346.1 / 300.4
+     - 288.2 / 249.6
+   * - ``mce_top``, ``func``
+     - ``hclk`` (configuration port, chain 23)
+     - 431.9 / 371.0
+     - 296.6 / 256.3
+     - 218.9 / 190.3
+   * - ``mce_top``, ``func``
+     - ``site_clkP`` (ingress, chains 4P+3)
+     - 0 / 0
+     - 0 / 0
+     - 0 / 0
+   * - ``mce_top``, ``shift``
+     - ``scan_clk``
+     - 540.1 / 467.4
+     - 405.1 / 351.7
+     - 331.7 / 288.5
+   * - ``mce_site``, ``func``
+     - ``core_clk``
+     - 272.6 / 233.6
+     - 199.6 / 170.8
+     - 158.0 / 135.2
+   * - ``mce_site``, ``func``
+     - ``site_clk``
+     - 189.0 / 156.3
+     - 133.3 / 111.1
+     - 102.0 / 85.6
+   * - ``mce_site``, ``shift``
+     - ``scan_clk``
+     - 278.9 / 238.2
+     - 204.0 / 174.4
+     - 161.4 / 137.8
+
+The top has no register on a site clock, so its ingress budgets count from
+the ``site_clkP`` port, as under Port budgets.
+
+``make handoff-check`` reads each level's hand-off files into OpenSTA with
+nothing else, and compares the worst slack of every kind of check
+(setup, hold, recovery and removal at registers, and setup and hold at
+output ports) in both modes at SS, TT and FF with the level's sign-off
+report. In run r27 all 66 figures agreed within 0.05 ps (record r27).
+
+The ``*.flow.sdc`` files in ``constraints/`` are the flow's own, with the
+test inputs left free, and are not meant for sign-off.
 
 Pins
 ----
@@ -443,7 +524,9 @@ open item. Run r26 built both levels from a clean checkout in one ``make
 signoff`` and ended with ``SIGNOFF PASS mce_site: 29 passed`` and
 ``SIGNOFF PASS mce_top: 30 passed``, both with ``--record``. Its layouts,
 netlists and views are equal to those of runs r21 (partition) and r25
-(top), from which the figures in these notes come. The release sign-off (``signoff run --release``), which lets
+(top), from which the figures in these notes come. Run r27 wrote release
+1.0.1's views and hand-off constraints on r26's layout and passed the whole
+sign-off again at both levels, with the same figures. The release sign-off (``signoff run --release``), which lets
 no item stay open, passed on run r25's build at both levels, with
 ``SIGNOFF PASS mce_site: 30 passed`` and ``SIGNOFF PASS mce_top: 31
 passed``.

@@ -316,6 +316,24 @@ estimates. Hold is at FF.
      - 0
      - 0 (router)
      - 33,907 cells, 79.1% with the partitions
+   * - r27
+     - ``mce_site``
+     - r26's layout, views written again with sorted timing groups and hand-off constraints, whole sign-off passed
+     - +28.4 (estimate)
+     - 0
+     - +10.8
+     - 0
+     - 0
+     - 40,573 cells, 53.2% routed
+   * - r27
+     - ``mce_top``
+     - r26's layout, final stage and views again, hand-off constraints equal to sign-off within 0.05 ps, whole sign-off passed
+     - +12.6 (estimate)
+     - 0
+     - +14.8
+     - 0
+     - 0 (router)
+     - 33,907 cells, 79.1% with the partitions
 
 The function checks (r04) have their own record: 100% of lines and
 branches at both levels, 100% of mutants caught. The RTL is frozen at the

@@ -5,6 +5,7 @@
 #   CORNER        slow or fast (default slow)
 #   TOP_NETLIST   default build/mce_top/6_final.v, and TOP_SPEF build/mce_top/6_final.spef
 #   SITE_NETLIST  default build/mce_site/6_final.v, and SITE_SPEF build/mce_site/6_final.spef
+#   SDC           default constraints/mce_top.MODE.sdc, or a hand-off file of the mode and corner
 #   OUT           folder for the path and arrival reports (default build/flat_timing)
 
 # The constraints are read at the global level, where they set variables of
@@ -38,7 +39,7 @@ set flat(inputs) [dict create \
   TOP_SPEF [setting TOP_SPEF build/mce_top/6_final.spef] \
   SITE_NETLIST [setting SITE_NETLIST build/mce_site/6_final.v] \
   SITE_SPEF [setting SITE_SPEF build/mce_site/6_final.spef] \
-  SDC constraints/mce_top.$flat(mode).sdc]
+  SDC [setting SDC constraints/mce_top.$flat(mode).sdc]]
 set flat(session) "$flat(mode) $flat(corner)"
 
 if {$flat(mode) ni {func shift}} {

@@ -17,26 +17,30 @@ the centre channel, and the six covariance SRAMs as three facing pairs
 along the north edge with the lanes and the control between them. The
 partition alone and both levels' clock nets are in `doc/images`.
 
-## Release 1.0
+## Release 1.0.1
 
-This state is release 1.0. It holds the RTL and its testbench, the
+This state is release 1.0.1. It holds the RTL and its testbench, the
 reference model, the constraints of both modes, the flow of both levels
 with its own floorplan, grid, clock, scan and ECO scripts, the sign-off
-configurations, the hand-off abstracts of both levels in `views/`, the
-Gray bus report (`doc/gray_buses.rst`), the ppm and skew simulation
-(`doc/ppm_simulation.rst`) and the integration notes
-(`doc/integration.rst`).
+configurations, the hand-off abstracts and stand-alone constraints of both
+levels in `views/`, the Gray bus report (`doc/gray_buses.rst`), the ppm and
+skew simulation (`doc/ppm_simulation.rst`) and the integration notes
+(`doc/integration.rst`). What changed since release 1.0 is in
+`doc/release_notes.rst`: the Liberty views list each pin's timing groups in
+a fixed order, and the views carry constraints for each level, mode and
+corner that read without the sign-off command.
 
-Both levels are **signed off** by run r26, one `make signoff` from a
-clean checkout of commit d2fc024 with an empty build folder:
-`SIGNOFF PASS mce_site: 29 passed` and `SIGNOFF PASS mce_top: 30 passed`,
-both with `--record`. The project's own checks passed on both final
-databases (flat timing in both modes at SS and FF, clock skew and
-insertion, floorplan, SLVT share, Gray buses, the four-state and scan shift
-simulations and the lockstep run), and `signoff/pending` holds no open
-item. Both levels came out equal to the committed views byte for byte, and
-to the builds of runs r21 (partition) and r25 (top) in layout, netlist and
-parasitics (record r26).
+Both levels are **signed off**. Run r26, one `make signoff` from a clean
+checkout of release 1.0 (commit d2fc024) with an empty build folder, built
+the layout of both levels: `SIGNOFF PASS mce_site: 29 passed` and
+`SIGNOFF PASS mce_top: 30 passed`. Run r27 ran `make signoff` with
+`--record` on release 1.0.1's views and hand-off constraints (commit
+174c83b), on a copy of r26's build, and passed again at both levels with
+every own check, ten rebuilt views at each level equal to `views/`, and
+the hand-off constraints giving all 66 of sign-off's slacks within 0.05 ps
+(record r27). The views came out equal byte for byte in two work folders
+at two thread counts. A `make signoff` of release 1.0.1 from an empty build
+folder has not been run yet. Its layout stages have r26's inputs.
 
 Run r23 registered each covariance SRAM group's read word in the egress
 unit (see RTL freeze below) and signed off setup, but left four pins over a
@@ -48,7 +52,7 @@ the top from its clock tree with those ECO changes, after the tree builder's
 order of its clock nets was made independent of the work folder (record
 r25).
 
-| target | limit | measured (run r26) |
+| target | limit | measured (runs r26 and r27) |
 |---|---|---|
 | `mce_site` setup and hold | slack 0 at SS and FF | +28.4 ps setup at SS, +10.8 ps hold at FF (estimate) |
 | `mce_top` setup and hold | slack 0 at SS and FF | +12.6 ps setup at SS, hold +16.3 ps at FF in func, and in shift +15.9 ps between registers and +14.8 ps at the `ahb_hrdata[8]` output (estimate) |
