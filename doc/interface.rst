@@ -379,6 +379,20 @@ Top registers
      - 0
      - banks of partition P dropped by the aligner, saturates at 0xFFFF;
        a write clears it
+   * - 0x030 + 4 * P
+     - ``LATE_P``
+     - RO
+     - 0
+     - from release 1.1: time-outs taken while partition P's head bank was
+       not ready, saturates at 0xFFFF; a write clears it
+
+A time-out counts in ``LATE_P`` for every partition whose head bank was not
+ready in the cycle in which the time-out dropped the ready heads, so at each
+time-out every partition counts in either ``DROPS_P`` or ``LATE_P``. A drop
+of an old bank by timestamp is not a time-out and counts in no ``LATE_P``.
+The counts reach ``LATE_P`` in the same cycle as the time-out reaches
+``TIMEOUTS``, and a ``LATE_P`` counts on whether or not ``TIMEOUTS`` is
+saturated. In release 1.0 the addresses 0x030 to 0x03C read 0.
 
 Partition registers
 ~~~~~~~~~~~~~~~~~~~
@@ -464,6 +478,8 @@ Requests that meet
    * - requests
      - outcome
    * - a write that clears a counter, and an increment, in the same cycle
+       (``SYMBOLS``, ``TIMEOUTS``, ``DROPS_P`` and, from release 1.1,
+       ``LATE_P``)
      - the counter is 0 afterwards; the increment is lost
    * - a write of 1 to ``TIMEOUT_SEEN`` and a new time-out in the same cycle
      - the flag stays set
