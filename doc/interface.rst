@@ -568,6 +568,13 @@ for the cleared values to cross. ``tready`` therefore rises at the earliest
 about 14 ``site_clk`` cycles after a site reset ends, and about 32 ``core_clk``
 cycles plus the synchronizer after a core reset ends.
 
+These stretches and holds are counted for the clocks' own frequencies, with
+two or three ``core_clk`` edges in every ``site_clk`` period (2.88 on
+average), and both clocks running. A site clock several times faster, or
+one that stops during a flush, can let a side leave flush before the other
+has cleared its pointers, and the buffer is then not specified (proofs of
+record r28).
+
 Scan
 ----
 

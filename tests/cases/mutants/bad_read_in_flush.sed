@@ -1,0 +1,1 @@
+s/ \&\& !core_flush \&\& !core_flush_next;$/ \&\& !core_flush;/
