@@ -527,13 +527,18 @@ netlists and views are equal to those of runs r21 (partition) and r25
 (top), from which the figures in these notes come. Run r27 wrote release
 1.0.1's views and hand-off constraints on r26's layout and passed the whole
 sign-off again at both levels, with the same figures. The release sign-off (``signoff run --release``), which lets
-no item stay open, passed on run r25's build at both levels, with
+no item stay open, passed on run r27's build at both levels, with
 ``SIGNOFF PASS mce_site: 30 passed`` and ``SIGNOFF PASS mce_top: 31
-passed``.
+passed``, as it had on run r25's.
 
 An integrator should still note the following:
 
 * Every figure that rests on the SRAM and register file views is an
   estimate, as described under Estimates.
-* Three control mutants survive at the partition. They are listed in the
-  run r17 record, section Control mutants at the site.
+* Three control mutants survive at the partition. Two of them, in the
+  elastic buffer, are proved equal to the design (run r28 record). The
+  third needs 2^21 symbols to show (run r17 record, section Control
+  mutants at the site).
+* The elastic buffer's reset handshake is counted for two or three
+  ``core_clk`` edges in every ``site_clk`` period and for both clocks
+  running (interface specification, section Elastic buffer reset).

@@ -171,6 +171,14 @@ chains and 21,424 flops, and the lockstep run, 20 of 20). The top's final
 netlist is equal to r26's byte for byte, and its SPEF but for the date
 line.
 
+``signoff run --release`` on this build, each level with its own
+``--out``, passed at both levels:
+
+.. code-block:: text
+
+   SIGNOFF PASS mce_site: 30 passed; not applicable: frozen, antenna, levels, faults
+   SIGNOFF PASS mce_top: 31 passed; not applicable: frozen, antenna, faults
+
 What was not done
 -----------------
 

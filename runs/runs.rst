@@ -335,6 +335,10 @@ estimates. Hold is at FF.
      - 0 (router)
      - 33,907 cells, 79.1% with the partitions
 
+Run r28, the miter proofs of the partition's two surviving elastic buffer
+mutants, has a record of its own: both equal to the design (unbounded, ABC's
+PDR), and two bad mutants caught.
+
 The function checks (r04) have their own record: 100% of lines and
 branches at both levels, 100% of mutants caught. The RTL is frozen at the
 commit that the README names, and coverage has run in CI since.

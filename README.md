@@ -68,7 +68,7 @@ r25).
 | static IR drop | 0.5% partition, 2.5% top | 0.40% (`mce_site`), 2.04% on the worse rail (`mce_top`), estimates |
 | slew, capacitance, fanout | the library's limits, 160 ps at a partition's data inputs | within at both levels |
 | power, sustained workload | none | 39.4 mW each partition, 220.3 mW the slice (estimates) |
-| mutants caught | 26 of 30, 14 of 20 in control | 100% and 95% (`mce_top`), 100% and 85% (`mce_site`) |
+| mutants caught | 26 of 30, 14 of 20 in control | 100% and 95% (`mce_top`), 100% and 85% (`mce_site`); two of the partition's three control survivors proved equal to the design (record r28) |
 | line and branch coverage | 90% | 100% and 100% at both levels, two reasoned exclusions |
 | cells | 25,000 a partition and 18,000 the top, planned | 37,611 a partition at synthesis (40,573 placed), 28,638 the top at two lanes at synthesis (33,907 placed) |
 
@@ -78,12 +78,22 @@ timing, power and drop figure that passes through them is an estimate.
 ### What is open
 
 No sign-off item is open. `signoff run --release`, which applies the
-release bars and lets no item stay open, passed on run r25's build at both
-levels (`SIGNOFF PASS mce_site: 30 passed`, `SIGNOFF PASS mce_top: 31
-passed`), and was not repeated on run r26's equal build. Three control
-mutants survive at the partition: two in the elastic buffer, whose port
-traces equal the design's cycle for cycle, and bit 21 of the `SYMBOLS`
-counter, which needs 2^21 symbols to show (records r04 and r17).
+release bars and lets no item stay open, passed on run r27's build at both
+levels (`SIGNOFF PASS mce_site: 30 passed`, `SIGNOFF PASS mce_top: 31 passed`).
+A `make signoff` of release 1.0.1 from an empty build folder has not been
+run.
+
+Three control mutants survive at the partition. Two are in the elastic
+buffer (92, the core's pointer hold restarting at 11 cycles instead of 16,
+and 100, a read allowed in the core's last cycle in flush). `make proofs`
+proves both equal to the design at the ingress unit's ports, from reset and
+for every input sequence, with ABC's PDR, an unbounded proof (record r28).
+The proofs assume two or three `core_clk` edges per `site_clk` period and
+the resets' minimum lengths, as the interface specification gives them,
+and without the ratio the design itself fails, which the specification now
+states. The third is bit 21 of the `SYMBOLS` counter, which needs 2^21
+symbols to show, and the bench has no way to preload the counter through
+the register port (records r04 and r17).
 
 ## Building and testing
 
