@@ -202,6 +202,11 @@ the first edge of the power-up reset, and the miter sees its read port.
 ``bad_hold_never_full`` shows in ``beat_valid`` after the power-up flush, and
 ``short_hold`` in ``s_axis_tready``.
 
+``make proofs`` then ran the same script from the committed Makefile
+target (commit 74694f7, build folder ``/var/cache/mce-proofs``) and passed
+again in about 42 minutes, with every verdict as in the table above: 92 in
+571 s and 1,488 s, 100 in 33 s and 75 s, ``short_hold`` caught in 2,200 s.
+
 Findings
 --------
 
