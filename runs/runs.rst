@@ -335,6 +335,11 @@ estimates. Hold is at FF.
      - 0 (router)
      - 33,907 cells, 79.1% with the partitions
 
+Run r29, the first trials of engineering change 1 on a copy of r27's top,
+has a record of its own: 600 cells added and their equivalence proved by
+the stage's own check, and a detailed route of the changed nets that has
+not converged.
+
 Run r28, the miter proofs of the partition's two surviving elastic buffer
 mutants, has a record of its own: both equal to the design (unbounded, ABC's
 PDR), and two bad mutants caught.
