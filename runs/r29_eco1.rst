@@ -44,11 +44,14 @@ and routed the 600 new nets and the 43 released nets whose pins changed,
 What failed
 -----------
 
-Detailed routing of those nets beside the kept wires has not converged. Two
-trials ended their first pass with 748 and 2,027 violations at 30%, and
-the latest one with 771 at the end of its first pass (787 after it), where
-an incremental route of some 640 nets should leave few. The cause was not
-found in this session.
+Detailed routing of those nets beside the kept wires has not converged
+yet. Two trials stood at 748 and 2,027 violations at 30% of their first
+pass. The last trial ended its first pass with 771 and came down to 24
+after 14 passes, where it was still running when the session ended. An
+earlier routing had left the one scan enable buffer of the 64 new flops at
+327 ps of slew at SS, over the 320 ps limit, so the enable now branches to
+four buffers of 16 pins each. Why the router starts from hundreds of
+violations for some 640 nets was not found in this session.
 
 What was not done
 -----------------

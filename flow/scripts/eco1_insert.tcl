@@ -241,7 +241,11 @@ for {set round 0} {$round < 30} {incr round} {
         incr count
       }
     }
-    dict set next $copy [expr {$count ? [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]] : $point}]
+    if {$count > 0} {
+      dict set next $copy [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
+    } else {
+      dict set next $copy $point
+    }
   }
   set places $next
 }
@@ -480,9 +484,9 @@ foreach flop $order {
 $scan_in connect $net
 puts "eco1: [llength $order] flops into the chain ahead of [$follower getName], from [$hop getName]"
 
-# One buffer on 64 SE pins came out of routing at 327 ps at SS, over the
-# 320 ps limit (run r29's first routing), so the enable branches to four buffers of 16 pins each, a
-# quarter of the flops from west to east.
+# One buffer on all 64 SE pins came out of run r29's first routing at
+# 327 ps at SS, over the limit of 320 ps. So the enable branches to four
+# buffers of 16 pins each, a quarter of the flops from west to east.
 set buffer_master [$db findMaster BUFx4f_ASAP7_75t_R]
 set buffer [odb::dbInst_create $block $buffer_master ${prefix}eco1_scan_enable_buffer]
 set enable [odb::dbNet_create $block ${prefix}eco1_scan_enable]
