@@ -1,11 +1,5 @@
 # ECO 1, the LATE_P counters, on the released top (included by the Makefile)
 #
-# eco1-sources         patched copies of rtl/, tb/ and model/ in build/eco1
-# eco1-synth           late_counts alone, and the patched top (files.synth)
-# mce_top_eco1-eco     the ECO sessions on the released top (5_eco.odb)
-# mce_top_eco1-final   extraction, netlist, SPEF and GDS of the ECO'd top
-# mce_top_eco1-signoff sign-off of the ECO'd top, SIGNOFF_FLAGS as for a level
-#
 # The stage reads the released top's final database and the partition's views
 # in BUILD as they stand and has no rule to remake them: their stamps name the
 # BUILD that made them, so under another BUILD make would start the release
@@ -25,6 +19,11 @@ eco1_results = $(abspath $(ECO1_TOP))/results/asap7/mce_top/base
 eco1_logs = $(abspath $(ECO1_TOP))/logs/asap7/mce_top/base
 eco1_reports = $(abspath $(ECO1_TOP))/reports/asap7/mce_top/base
 
+# eco1-sources         patched copies of rtl/, tb/ and model/ in build/eco1
+# eco1-synth           late_counts alone, and the patched top (files.synth)
+# mce_top_eco1-eco     the ECO sessions on the released top (5_eco.odb)
+# mce_top_eco1-final   extraction, netlist, SPEF and GDS of the ECO'd top
+# mce_top_eco1-signoff sign-off of the ECO'd top, SIGNOFF_FLAGS as for a level
 .PHONY: eco1-sources eco1-synth mce_top_eco1-eco mce_top_eco1-final mce_top_eco1-signoff
 eco1-sources: $(ECO1)/sources.done
 eco1-synth: $(ECO1)/late_counts.v $(ECO1_TOP)/1_synth.v
@@ -86,7 +85,7 @@ $(ECO1_TOP)/5_eco.odb: $(BUILD)/mce_top/6_final.odb $(ECO1)/late_counts.v $(ECO1
 	for session in insert shift global_route route; do \
 		$(call eco1_session,$$session) > /dev/null || { tail -20 $(eco1_logs)/5_5_eco1_$$session.log; exit 1; }; \
 	done
-	grep -h '^eco1' $(addprefix $(eco1_logs)/5_5_eco1_,insert.log equiv.log shift.log global_route.log route.log)
+	grep -h '^eco1' $(addprefix $(eco1_logs)/5_5_eco1_,insert.log shift.log global_route.log route.log)
 	cp $(eco1_reports)/5_5_eco1_scan_chains.rpt $(ECO1_TOP)/scan_chains.rpt
 	cp $(eco1_results)/5_5_eco1.odb $@
 

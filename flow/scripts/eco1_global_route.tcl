@@ -83,9 +83,9 @@ foreach net [$block getNets] {
 }
 puts "eco1: $new_nets new nets, $changed released nets with changed pins, their wires removed"
 
+# The router takes the kept wires as obstructions and stops on overflow
+# (GRT-0116), and its congestion report goes to the log.
 set congestion $::env(REPORTS_DIR)/5_5_eco1_congestion.rpt
 file delete $congestion
-# The router takes the kept wires as obstructions, and it stops on overflow
-# (GRT-0116). The congestion report goes to the log.
 global_route -end_incremental -congestion_report_file $congestion -verbose
 write_db $::env(RESULTS_DIR)/5_5_eco1_grt.odb

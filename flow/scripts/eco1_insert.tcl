@@ -42,8 +42,9 @@ eco1_parasitics -placement
 eco1_report released func
 
 # fill
-# The legaliser needs the free sites, so fill comes out here. The routing
-# session puts back each piece that no new cell overlaps, under its name.
+# The legaliser needs the free sites, so fill comes out here, and goes back
+# in the global route session. The record shows there how much of it came
+# back in its released place.
 set fill [open $::env(RESULTS_DIR)/5_5_eco1_fill.txt w]
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getType] eq "CORE_SPACER"} {
@@ -160,9 +161,9 @@ dict for {port flop_name} $taps {
 # AOI21 that holds the flop on A1 and A2 and loads B, the load enable ANDed
 # with the inverse of the register master's read data. The module's read
 # data, inverted, is ANDed into B, which ORs it into the read data ahead of
-# the load enable as the RTL does.
-# The gates sit on a released path with 96 ps of setup at SS, which lost
-# 68 ps in run r29's first routing, so they are LVT.
+# the load enable as the RTL does. The gates sit on a released path with
+# 96 ps of setup at SS, which lost 68 ps in run r29's first routing, so they
+# are LVT.
 set and2 [$db findMaster AND2x2_ASAP7_75t_L]
 set read_inverter [$db findMaster INVx1_ASAP7_75t_L]
 for {set bit 0} {$bit < 16} {incr bit} {

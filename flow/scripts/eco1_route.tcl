@@ -37,8 +37,9 @@ foreach corner $::env(CORNERS) {
 
 # nets
 # Only the new nets and the released ones whose pins changed are without
-# wires. The router takes a net that has wires as routed, so every other
-# net keeps its wires as they are.
+# wires. The router takes a net that has wires as routed and routes the
+# others, but it still moves kept wires in its way, the clock trunks over
+# the new cells among them, and the figures below count those too.
 set signal_nets {}
 set open_nets {}
 set kept 0
