@@ -1,12 +1,13 @@
 #!/usr/bin/env bash
 # Lockstep simulation of the RTL top against its final netlists, and its self-test
 #
-#   scripts/lockstep.sh [--top NETLIST] [--site NETLIST] [--jobs N] [--only PLUSARGS]
+#   scripts/lockstep.sh [--design JSON] [--top NETLIST] [--site NETLIST] [--jobs N] [--only PLUSARGS]
 set -u
 
 root=$(cd "$(dirname "$0")/.." && pwd)
 cd "$root"
 work=${LOCKSTEP_WORK:-$root/build/lockstep}
+design=design.json
 top=build/mce_top/6_final.v
 site=build/mce_site/6_final.v
 jobs=2
@@ -20,6 +21,7 @@ fail() {
 
 while [ $# -gt 0 ]; do
   case $1 in
+    --design) design=$2; shift 2 ;;
     --top) top=$2; shift 2 ;;
     --site) site=$2; shift 2 ;;
     --jobs) jobs=$2; shift 2 ;;
@@ -32,6 +34,7 @@ done
 for tool in verilator make c++ python3 md5sum; do
   command -v $tool > /dev/null || fail "$tool is not installed"
 done
+[ -s "$design" ] || fail "no design file $design"
 for file in "$top" "$site"; do
   [ -s "$file" ] || fail "no netlist $file"
 done
@@ -52,13 +55,13 @@ build() {
   local dir=$work/$name
   rm -rf "$dir"
   mkdir -p "$dir"
-  python3 scripts/lockstep_harness.py --top "$work/netlists/mce_top.v" --site "$work/netlists/mce_site.v" \
-    --out "$dir/src" "$@" > "$dir/harness.log" 2>&1 \
+  python3 scripts/lockstep_harness.py --design "$design" --top "$work/netlists/mce_top.v" \
+    --site "$work/netlists/mce_site.v" --out "$dir/src" "$@" > "$dir/harness.log" 2>&1 \
     || fail "no harness for $name ($(tail -1 "$dir/harness.log"))"
   verilator --cc --main --exe --timing --timescale 1ns/1ps --top-module mce_tb --prefix Vbench -o bench \
     -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN \
     --x-initial unique --x-assign unique --output-split-cfuncs 1000 -j "$jobs" \
-    -Itb -Irtl/lib -Irtl/site -Irtl/top --Mdir "$dir/obj" -f "$dir/src/sources.f" > "$dir/build.log" 2>&1 \
+    -f "$dir/src/include.f" --Mdir "$dir/obj" -f "$dir/src/sources.f" > "$dir/build.log" 2>&1 \
     || fail "Verilator could not read the $name sources (see $dir/build.log)"
   make -s -C "$dir/obj" -f Vbench.mk -j "$jobs" OPT_FAST=-O1 OPT_GLOBAL=-O1 > "$dir/compile.log" 2>&1 \
     || fail "the $name simulator did not compile (see $dir/compile.log)"

@@ -25,6 +25,7 @@ parser.add_argument("--top", required=True)
 parser.add_argument("--site", required=True)
 parser.add_argument("--out", required=True)
 parser.add_argument("--invert", metavar="PORT", help="invert the partition netlist's output buffer of PORT")
+parser.add_argument("--design", default="design.json", help="design JSON of the RTL, the bench and its runs")
 arguments = parser.parse_args()
 os.makedirs(arguments.out, exist_ok=True)
 root = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
@@ -49,16 +50,33 @@ def ports_of(text, module, header_only=False):
     return [(direction, width or "", name) for direction, width, name in found]
 
 
-design = json.load(open("design.json"))
-rtl_files = []
-for pattern in design["files"]:
-    rtl_files += sorted(glob.glob(pattern))
-bench_files = []
-for pattern in design["bench"]["files"]:
-    bench_files += sorted(glob.glob(pattern))
-rtl_top_file = "rtl/top/mce_top.sv"
-if rtl_top_file not in rtl_files:
-    fail(f"{rtl_top_file} is not in the file list of design.json")
+# design files
+try:
+    design = json.loads(read(arguments.design))
+    rtl_patterns = design["files"]
+    bench_patterns = design["bench"]["files"]
+    plusargs = design["bench"]["plusargs"]
+    include_folders = design["bench"].get("inc", []) + design.get("inc", [])
+except (ValueError, KeyError, TypeError) as error:
+    fail(f"cannot parse {arguments.design} ({error})")
+
+
+def expand(patterns):
+    names = []
+    for pattern in patterns:
+        found = sorted(glob.glob(pattern))
+        if not found:
+            fail(f"no file matches {pattern} of {arguments.design}")
+        names += found
+    return names
+
+
+rtl_files = expand(rtl_patterns)
+bench_files = expand(bench_patterns)
+rtl_top_files = [name for name in rtl_files if name.endswith("/top/mce_top.sv")]
+if len(rtl_top_files) != 1:
+    fail(f"the file list of {arguments.design} holds {len(rtl_top_files)} files top/mce_top.sv, not 1")
+rtl_top_file = rtl_top_files[0]
 
 # RTL side
 # The RTL top becomes mce_top_rtl. Its partitions and macros keep their names.
@@ -293,7 +311,19 @@ sources = [harness, top_copy, site_copy, cell_copy] + combinational + [rtl_copy]
 sources += sorted(glob.glob("rtl/macros/*.v"))
 sources += [name for name in rtl_files if name != rtl_top_file] + bench_files
 write("sources.f", "\n".join(sources) + "\n")
-write("plusargs.txt", "\n".join(design["bench"]["plusargs"]) + "\n")
+write("plusargs.txt", "\n".join(plusargs) + "\n")
+
+# include folders
+# Only the folders of the bench's and the design's own files go on the search
+# path, so that Verilator cannot resolve a module from another copy of the
+# sources, such as the repository's beside a patched one.
+folders = []
+for name in bench_files + rtl_files:
+    folder = os.path.dirname(name) or "."
+    if folder not in folders:
+        folders.append(folder)
+folders += [folder for folder in include_folders if folder not in folders]
+write("include.f", "".join(f"-I{folder}\n" for folder in folders))
 compared = len(outputs) - 1 + 4 * len(partition_pins) + 6 * len(macro_pins)
 print(f"lockstep_harness: {len(used)} cell types, {compared} points compared, "
       f"{len(partition_pins)} pins per partition, {len(macro_pins)} per covariance SRAM")

@@ -2,6 +2,7 @@
 # Four-state reset check of mce_top in Icarus, on the RTL or on netlists
 #
 #   scripts/xcheck.sh                         RTL of design.json with the macro models
+#   scripts/xcheck.sh --design FILE           RTL of another design JSON
 #   scripts/xcheck.sh --netlist FILE ...      netlists replace the RTL modules they define; cells are the platform's models
 #   scripts/xcheck.sh --replace FILE ...      a file replaces the RTL file of the same name
 #   scripts/xcheck.sh --cycles N              core cycles after reset, 3000 by default
@@ -11,6 +12,7 @@ set -u
 root=$(cd "$(dirname "$0")/.." && pwd)
 cd "$root"
 work=${XCHECK_WORK:-$root/build/xcheck}
+design=design.json
 cycles=3000
 netlists=()
 replacements=()
@@ -18,6 +20,7 @@ selftest=0
 
 while [ $# -gt 0 ]; do
   case $1 in
+    --design) design=$2; shift 2 ;;
     --netlist) netlists+=("$2"); shift 2 ;;
     --replace) replacements+=("$2"); shift 2 ;;
     --cycles) cycles=$2; shift 2 ;;
@@ -28,7 +31,7 @@ done
 
 # The self-test runs this script on each bad input and wants it to fail.
 if [ $selftest -eq 1 ]; then
-  options=(--cycles 500 --replace tests/cases/checks/mce_reset_sync.sv)
+  options=(--design "$design" --cycles 500 --replace tests/cases/checks/mce_reset_sync.sv)
   mkdir -p "$work/selftest"
   index=0
   for file in "${netlists[@]}"; do
@@ -51,7 +54,7 @@ if [ $selftest -eq 1 ]; then
 fi
 
 mkdir -p "$work"
-for file in "${netlists[@]}" "${replacements[@]}"; do
+for file in "$design" "${netlists[@]}" "${replacements[@]}"; do
   if [ ! -r "$file" ]; then
     echo "xcheck: ERROR cannot read $file"
     exit 1
@@ -59,13 +62,17 @@ for file in "${netlists[@]}" "${replacements[@]}"; do
 done
 
 # sources
-rtl=$(python3 -c '
-import glob, json
-design = json.load(open("design.json"))
+rtl=$(python3 - "$design" <<'PYTHON'
+import glob, json, sys
+design = json.load(open(sys.argv[1]))
 for pattern in design["files"]:
-    for name in sorted(glob.glob(pattern)):
+    names = sorted(glob.glob(pattern))
+    if not names:
+        sys.exit(f"no file matches {pattern}")
+    for name in names:
         print(name)
-') || { echo "xcheck: ERROR cannot read the file list of design.json"; exit 1; }
+PYTHON
+) || { echo "xcheck: ERROR cannot read the file list of $design"; exit 1; }
 sources=()
 for file in $rtl rtl/macros/*; do
   for replacement in "${replacements[@]}"; do
