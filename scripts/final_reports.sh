@@ -3,7 +3,7 @@
 #
 #   scripts/final_reports.sh              every report, into BUILD/reports
 #   scripts/final_reports.sh --selftest   every bad copy must make its report fail, into BUILD/checks
-#   BUILD (build), THREADS (2)
+#   BUILD (build), THREADS (2), TOP (the top's final files, BUILD/mce_top), REPORTS (BUILD/reports)
 set -u
 
 root=$(cd "$(dirname "$0")/.." && pwd)
@@ -12,7 +12,7 @@ build=${BUILD:-build}
 threads=${THREADS:-2}
 python=${PYTHON:-python3}
 site=$build/mce_site
-top=$build/mce_top
+top=${TOP:-$build/mce_top}
 cases=tests/cases/checks
 export TOP_NETLIST=$top/6_final.v TOP_SPEF=$top/6_final.spef
 export SITE_NETLIST=$site/6_final.v SITE_SPEF=$site/6_final.spef
@@ -42,7 +42,7 @@ gray_report() {
 }
 
 if [ "${1:-}" != "--selftest" ]; then
-  out=$build/reports
+  out=${REPORTS:-$build/reports}
   mkdir -p "$out"
   failed=0
   total=0

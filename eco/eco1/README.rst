@@ -26,14 +26,15 @@ decodes its own writes: a write clears ``LATE_P`` when ``access_valid`` and
 ``access_write`` are high and ``access_addr[11:4]`` is 0x03, with
 ``access_addr[3:2]`` selecting P. It takes no write data.
 
-The ECO changes only the D pins of ``u_cfg_bridge.host_rdata[15:0]$_DFFE_PP_``.
-An AOI21 that merges the load enable with the read data drives each of
-these pins, and nothing else loads that net. A new OR2 goes between that
-net and the D pin, and its other input is the module's read data bit. The
+The ECO changes only the B pins of the sixteen AOI21 gates that drive the D
+pins of ``u_cfg_bridge.host_rdata[15:0]$_DFFE_PP_``. Each AOI21 holds its
+flop on A1 and A2 and loads it through B, which carries the load enable
+ANDed with the inverse of reg_master's read data bit, and nothing else loads
+that net. The stage inverts the module's read data bit and ANDs it into B
+with a new AND2. B then carries the enable ANDed with the inverse of the OR
+of both read data bits, which is the RTL's OR ahead of the load enable. The
 read data is 0 except in the ``access_valid`` cycle of a top read of 0x030
-to 0x03C. In that cycle the bridge always loads its read register and
-reg_master's own read data is 0, so an OR behind the load enable reads the
-same values as the RTL's OR ahead of it.
+to 0x03C, when reg_master's own read data is 0.
 
 The make recipe copies ``rtl/`` into its build folder and applies the
 patch there with ``patch -p1 -d COPY < eco/eco1/rtl.patch``. Here COPY is
