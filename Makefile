@@ -30,7 +30,7 @@ orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	FLOW_HOME=$(FLOW_HOME) \
 	DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk \
 	WORK_HOME=$(call work,$(1)) \
-	SITE_VIEWS=$(call work,mce_site) \
+	SITE_VIEWS=$(abspath $(TOP_SITE_VIEWS)) \
 	NUM_CORES=$(FLOW_CORES_$(1))
 
 .PHONY: all synth floorplan place cts route final ci ci-place check-floorplan check-selftest scan-sim cases clean
@@ -210,15 +210,26 @@ $(STAMPS)/$(1).synth.md5: $(firstword $(3))
 endef
 
 $(eval $(call stamp_inputs,mce_site,site))
-# The top reads the routed partition's views. Early runs, such as CI's, name
-# the placed abstract instead: SITE_VIEWS_READY=$(BUILD)/mce_site/mce_site.lef.
-SITE_VIEWS_READY ?= $(BUILD)/mce_site/views.done
-$(eval $(call stamp_inputs,mce_top,top,$(SITE_VIEWS_READY) $(addprefix $(BUILD)/mce_site/,mce_site.lef \
+# The top reads the partition's committed views, copied into the build. The
+# partition's rebuilt check holds them equal to the views that its own build
+# writes, so the top's flow runs beside the partition's, and only the top's
+# final stage waits for the partition, whose GDS it merges. Early runs, such
+# as CI's, name the placed abstract instead: TOP_SITE_VIEWS=$(BUILD)/mce_site
+# SITE_VIEWS_READY=$(BUILD)/mce_site/mce_site.lef.
+TOP_SITE_VIEWS ?= $(BUILD)/site_views
+SITE_VIEWS_READY ?= $(TOP_SITE_VIEWS)/views.done
+$(eval $(call stamp_inputs,mce_top,top,$(SITE_VIEWS_READY) $(addprefix $(TOP_SITE_VIEWS)/,mce_site.lef \
 	mce_site_slow.lib mce_site_fast.lib),$(addprefix flow/scripts/,top_cts_pre.tcl top_cts_post.tcl \
 	top_clock_figures.tcl),flow/scripts/top_grt_pre.tcl,flow/scripts/final_pre_report.tcl))
 
 $(eval $(call level_rules,mce_site,site))
 $(eval $(call level_rules,mce_top,top,$(SITE_VIEWS_READY),$(BUILD)/mce_site/views.done,eco))
+
+$(BUILD)/site_views/views.done: $(addprefix views/,mce_site.lef mce_site_slow.lib mce_site_typical.lib mce_site_fast.lib)
+	mkdir -p $(@D)
+	cp $^ $(@D)/
+	ln -sf $(call work,mce_site)/6_final.gds $(@D)/6_final.gds
+	touch $@
 
 # partition abstract for the top
 # From the placed database the views are estimates until the partition is routed.
@@ -266,6 +277,9 @@ endef
 $(eval $(call level_views,mce_site))
 $(eval $(call level_views,mce_top))
 
+# ECO 1 on the released top
+include eco/eco1/eco1.mk
+
 # The top's own views for the chip, written as the partition's are.
 .PHONY: mce_top-views views abstracts
 mce_top-views: $(BUILD)/mce_top/views.done
@@ -273,7 +287,7 @@ mce_top-views: $(BUILD)/mce_top/views.done
 # hand-off views of both levels in one folder, with the stand-alone
 # constraints of each mode and corner
 VIEWS = $(BUILD)/views
-views: $(BUILD)/mce_site/views.done $(BUILD)/mce_top/views.done
+views: $(BUILD)/mce_site/views.done $(BUILD)/mce_top/views.done $(if $(ECOS),$(ECO1_TOP)/views.done)
 	rm -rf $(VIEWS)
 	mkdir -p $(VIEWS)
 	for level in mce_site mce_top; do \
@@ -283,7 +297,8 @@ views: $(BUILD)/mce_site/views.done $(BUILD)/mce_top/views.done
 		cp $(BUILD)/$$level/$$level.lef $(BUILD)/$$level/$${level}_*.lib $(BUILD)/$$level/$$level.*.sdc \
 			$(VIEWS)/ || exit 1; \
 	done
-	ls $(VIEWS)
+	$(if $(ECOS),$(call eco1_views,$(VIEWS)/eco1,$(VIEWS)/eco1/mce_top))
+	ls -R $(VIEWS)
 
 # The hand-off constraints, read with nothing but the hand-off views and the
 # PDK, against each level's sign-off figures in every mode and corner. The
@@ -319,35 +334,54 @@ handoff-check: views
 
 # The hand-off abstracts and constraints in the repository, which sign-off
 # holds equal to the rebuilt views ([[rebuilt]])
-abstracts: $(BUILD)/mce_site/views.done $(BUILD)/mce_top/views.done
+abstracts: $(BUILD)/mce_site/views.done $(BUILD)/mce_top/views.done $(if $(ECOS),$(ECO1_TOP)/views.done)
 	mkdir -p views
 	for level in mce_site mce_top; do \
 		cp $(BUILD)/$$level/$$level.lef $(BUILD)/$$level/$${level}_*.lib $(BUILD)/$$level/$$level.*.sdc \
 			views/ || exit 1; \
 	done
+	$(if $(ECOS),$(call eco1_views,views/eco1))
 
 # sign-off from a clean checkout: both levels built to GDS, the command at
-# each (the partition first, since the top's run reads its report), then the
-# project's own reports on the final databases and their self-test. Every
-# own check runs even after one fails, and the target fails at the end.
+# each (the partition first, since the top's run reads its report), then ECO
+# 1 on the released top with its own sign-off, and the project's own reports
+# on every final database with their self-test. Every own check runs even
+# after one fails, and the target fails at the end. ECOS= leaves the ECO out
+# and signs off release 1.0.1 alone.
 .PHONY: signoff reports check-selftest-final xcheck-final scan-sim-final lockstep-final power-sources
-# The partition's sign-off runs beside the top's build, and the top's beside
-# the own checks, each background make logging to build/logs.
-OWN_CHECKS = reports check-selftest-final xcheck-final scan-sim-final lockstep-final
+ECOS ?= eco1
+OWN_CHECKS = reports check-selftest-final xcheck-final scan-sim-final lockstep-final $(if $(ECOS),eco1-checks)
+
+# The top's flow runs beside the partition's, and then the ECO's synthesis.
+# The top's final stage waits for the partition. The two levels' sign-off
+# then runs in turn beside the ECO stage, and the ECO's, which reads the
+# partition's report, beside the own checks. No two makes build the same
+# target at once, and each sign-off logs to build/logs with its exit status.
+signoff_logged = { $(MAKE) --no-print-directory $(1)-signoff > $(BUILD)/logs/$(1)-signoff.log 2>&1; \
+	echo $$? > $(BUILD)/logs/$(1)-signoff.status; }
 signoff:
 	mkdir -p $(BUILD)/logs
-	$(MAKE) --no-print-directory mce_site-views
+	rm -f $(BUILD)/logs/*-signoff.status
 	status=0; \
-	$(MAKE) --no-print-directory mce_site-signoff > $(BUILD)/logs/mce_site-signoff.log 2>&1 & site=$$!; \
-	$(MAKE) --no-print-directory mce_top-views || status=1; \
-	wait $$site || status=1; \
-	tail -n 3 $(BUILD)/logs/mce_site-signoff.log; \
-	$(MAKE) --no-print-directory mce_top-signoff > $(BUILD)/logs/mce_top-signoff.log 2>&1 & top=$$!; \
+	$(MAKE) --no-print-directory mce_site-views > $(BUILD)/logs/mce_site.log 2>&1 & site=$$!; \
+	$(MAKE) --no-print-directory mce_top-eco || status=1; \
+	if [ -n "$(ECOS)" ]; then $(MAKE) --no-print-directory eco1-synth || status=1; fi; \
+	wait $$site || { tail -n 20 $(BUILD)/logs/mce_site.log; exit 1; }; \
+	[ $$status -eq 0 ] && $(MAKE) --no-print-directory mce_top-views || exit 1; \
+	{ $(call signoff_logged,mce_site); $(call signoff_logged,mce_top); } & \
+	if [ -n "$(ECOS)" ]; then \
+		$(MAKE) --no-print-directory mce_top_eco1-views || status=1; \
+		while [ ! -f $(BUILD)/logs/mce_site-signoff.status ]; do sleep 30; done; \
+		[ $$status -eq 0 ] && $(call signoff_logged,mce_top_eco1) & \
+	fi; \
 	for target in $(OWN_CHECKS); do \
 		$(MAKE) --no-print-directory $$target || status=1; \
 	done; \
-	wait $$top || status=1; \
-	tail -n 3 $(BUILD)/logs/mce_top-signoff.log; \
+	wait; \
+	for level in mce_site mce_top $(if $(ECOS),mce_top_eco1); do \
+		tail -n 3 $(BUILD)/logs/$$level-signoff.log; \
+		[ "$$(cat $(BUILD)/logs/$$level-signoff.status 2>/dev/null)" = 0 ] || status=1; \
+	done; \
 	exit $$status
 
 reports: $(BUILD)/mce_site/6_final.gds $(BUILD)/mce_top/6_final.gds

@@ -114,10 +114,12 @@ a six-thread partition build.
 | `make mce_site-final`, `make mce_site-views` | the partition to GDS, then its abstract, Liberty per corner and netlist |
 | `make mce_top-final`, `make mce_top-views` | the top to GDS on the routed partition's views, then its own views |
 | `make mce_top-eco` | the top's ECO stage on its routed database (`5_eco.odb`), which `make mce_top-final` runs ahead of the final stage |
-| `make views` | every hand-off view of both levels in `build/views`, with the stand-alone constraints of each mode and corner |
-| `make abstracts` | copies the rebuilt LEF, Liberty and hand-off constraints of both levels to `views/` |
+| `make views` | every hand-off view of both levels in `build/views`, with the stand-alone constraints of each mode and corner, and the ECO'd top's in `build/views/eco1` |
+| `make abstracts` | copies the rebuilt LEF, Liberty and hand-off constraints of both levels to `views/`, and the ECO'd top's to `views/eco1` |
 | `make handoff-check` | times both levels from the hand-off views alone and compares every slack with the sign-off reports, then a self-test with one budget moved |
-| `make signoff` | both levels from a clean checkout, `signoff run` at each, then the project's own reports |
+| `make signoff` | both levels from a clean checkout, ECO 1 on the released top, `signoff run` at each level and on the ECO, then the project's own reports; `make signoff ECOS=` builds and signs off release 1.0.1 alone |
+| `make mce_top_eco1-final`, `make mce_top_eco1-views` | ECO 1 on the released top's final database, then the ECO'd top's views (`eco/eco1`) |
+| `make mce_top_eco1-signoff`, `make eco1-checks` | `signoff run` of `signoff/mce_top_eco1.toml`, and the own reports, four-state, scan shift and lockstep runs on the ECO'd top |
 | `make reports`, `make check-selftest-final` | the own reports on both final databases (flat timing, clocks, floorplan, SLVT, Gray buses), and each fed a bad copy |
 | `make xcheck-final`, `make scan-sim-final` | the four-state simulation and the scan shift simulation on both final netlists |
 | `make lockstep-final` | the RTL top in lockstep with both final netlists under the bench |
@@ -147,6 +149,12 @@ Each flow stage runs again when the content of its inputs changes, not
 their dates: the Makefile keeps an md5 stamp of each stage's inputs in
 `build/stamps`. The clock tree, routing and final settings live in
 `flow/LEVEL/backend.mk`, so changing them starts the run at the tree.
+
+The top's flow reads the partition's views as committed in `views/`, copied
+to `build/site_views`, so it runs beside the partition's own build. The
+partition's rebuilt check holds the views that its build writes equal to
+those, and only the top's final stage waits for the partition, whose GDS it
+merges.
 
 The project needs these tools on the machine: the `signoff` command, which is
 the project's sign-off, OpenROAD with OpenROAD-flow-scripts in `$FLOW_HOME`
