@@ -139,6 +139,20 @@ modes = ["func"]
 input_ns = [0.0, 0.2]
 output_ns = [0.0, 0.2]
 
+# the ECO'd top's hand-off abstracts, committed beside the released ones by
+# 'make abstracts' from the views that 'make mce_top_eco1-views' builds
+[[rebuilt]]
+committed = "views/eco1/mce_top.lef"
+built = "build/mce_top_eco1/mce_top.lef"
+
+[[rebuilt]]
+committed = "views/eco1/mce_top_*.lib"
+built = "build/mce_top_eco1/mce_top_*.lib"
+
+[[rebuilt]]
+committed = "views/eco1/mce_top.*.sdc"
+built = "build/mce_top_eco1/mce_top.*.sdc"
+
 # ECO 1 on release 1.0.1's final top: the new module and its read path are
 # the only new cells, and no released cell moves or goes. Fill and decap that
 # the new cells displaced are physical cells, which the check leaves out.
