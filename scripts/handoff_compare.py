@@ -2,7 +2,8 @@
 """Worst slacks with the hand-off constraints against the sign-off run's.
 
 handoff_compare.py TIMING REPORT...   TIMING holds the handoff_timing lines of
-every level, mode and corner; each REPORT is a level's sign-off report.json.
+every level, mode and corner; each REPORT is a level's sign-off report.json,
+or LEVEL=REPORT for a report of another name, such as an ECO's.
 """
 
 import json
@@ -35,10 +36,11 @@ def read_handoff(path):
     return found
 
 
-def read_signoff(path):
+def read_signoff(argument):
+    level, _, path = argument.rpartition("=")
     with open(path) as handle:
         report = json.load(handle)
-    level = report["name"]
+    level = level or report["name"]
     found = {}
     for item in report["checks"]["slack"]["items"]:
         name = item["name"].split("/")

@@ -175,3 +175,22 @@ eco1-scan-sim: $(ECO1_TOP)/6_final.gds
 eco1-lockstep: $(ECO1_TOP)/6_final.gds $(ECO1_TOP)/mce_top_eco1.json
 	LOCKSTEP_WORK=$(BUILD)/lockstep_eco1 scripts/lockstep.sh --design $(ECO1_TOP)/mce_top_eco1.json \
 		--top $(ECO1_TOP)/6_final.v --site $(BUILD)/mce_site/6_final.v --jobs $(NUM_CORES)
+
+# hand-off check of the ECO'd top: its hand-off views with the partition's,
+# timed alone in every mode and corner and compared with the ECO's sign-off
+.PHONY: eco1-handoff-check
+ECO1_HANDOFF = $(HANDOFF_CHECK)/eco1
+eco1-handoff-check: views
+	rm -rf $(ECO1_HANDOFF)
+	mkdir -p $(ECO1_HANDOFF)/views
+	for file in $(VIEWS)/eco1/* $(VIEWS)/mce_site_*.lib; do ln -sf $$(readlink -f $$file) $(ECO1_HANDOFF)/views/; done
+	for mode in func shift; do for corner in slow typical fast; do echo $$mode $$corner; done; done \
+		| xargs -P $(NUM_CORES) -L 1 sh -c 'LEVEL=mce_top MODE=$$0 CORNER=$$1 VIEWS=$(ECO1_HANDOFF)/views \
+		FLOW_HOME=$(FLOW_HOME) sta -no_init -no_splash -exit -threads 1 scripts/handoff_timing.tcl \
+		> $(ECO1_HANDOFF)/$$0.$$1.log 2>&1'
+	! grep -h 'handoff_timing: ERROR' $(ECO1_HANDOFF)/*.log
+	cat $(ECO1_HANDOFF)/*.log | grep '^handoff_timing:' > $(ECO1_HANDOFF)/timing.txt
+	$(PYTHON) scripts/handoff_compare.py $(ECO1_HANDOFF)/timing.txt \
+		mce_top=$(BUILD)/signoff/mce_top_eco1/report.json > $(ECO1_HANDOFF)/compare.txt \
+		|| { cat $(ECO1_HANDOFF)/compare.txt; exit 1; }
+	tail -n 1 $(ECO1_HANDOFF)/compare.txt
