@@ -531,10 +531,26 @@ no item stay open, passed on run r27's build at both levels, with
 ``SIGNOFF PASS mce_site: 30 passed`` and ``SIGNOFF PASS mce_top: 31
 passed``, as it had on run r25's.
 
+Release 1.1 adds ECO 1 to the top. Its views are in ``views/eco1`` under
+the released names (the cell is still ``mce_top``), and ``make views``
+hands over its GDS, netlist and SPEF in ``build/views/eco1``. The LEF is
+the released top's but for its first line, since no pin, blockage or
+outline moved, so the chip's floorplan and routing stay as they are. The
+Liberty views and the hand-off constraints carry the ECO'd top's timing,
+and the hand-off check (``make eco1-handoff-check``) gave all 30 of its
+sign-off slacks within 0.05 ps in run r31. That run passed every check of
+the ECO's sign-off but ``record`` on the ECO'd top of run r29, and every
+own check. One ``make signoff`` of release 1.1 from a clean checkout has
+not run.
+
 An integrator should still note the following:
 
 * Every figure that rests on the SRAM and register file views is an
   estimate, as described under Estimates.
+* One control mutant survives at the top, in both releases: the valid and
+  end mark stages of one partition's PRB averager lose their reset. They
+  fill with zeros during any reset of the specified length, so by reading
+  the RTL it is equal to the design, which is not proved (run r31 record).
 * Three control mutants survive at the partition. Two of them, in the
   elastic buffer, are proved equal to the design (run r28 record). The
   third needs 2^21 symbols to show (run r17 record, section Control

@@ -1,6 +1,37 @@
 Makassar-CE release notes
 =========================
 
+1.1
+---
+
+Release 1.1 adds engineering change 1 to release 1.0.1's final top: four
+read-only ``LATE_P`` registers at 0x030 + 4 * P that count the alignment
+time-outs taken while partition P's head bank was not ready, saturate at
+0xFFFF and clear on a write (interface specification, sections Top
+registers and Requests that meet). Software written for 1.0 reads 0 there
+and is not affected. The partitions, the ports, the pin list and every
+other register are as in 1.0.1.
+
+* The change is an ECO on the released top's final database
+  (``eco/eco1``, ``flow/scripts/eco1_*.tcl``). The RTL and bench changes
+  are patches that ``make`` applies to a copy, so the frozen sources still
+  build release 1.0.1, and ``make signoff ECOS=`` signs it off alone.
+* The ECO added 600 cells, from a synthesis of the patched RTL, removed and
+  moved none, and rerouted 679 nets. Setup at SS went from +12.6 to
+  +12.0 ps and hold at FF from +14.8 to +14.0 ps.
+* The ECO'd top's LEF, Liberty and hand-off constraints are in
+  ``views/eco1``, and ``make views`` hands over its GDS, netlist and SPEF
+  in ``build/views/eco1``. The LEF differs from release 1.0.1's only in its
+  first line.
+* ``make signoff`` now builds release 1.0.1, then the ECO, and signs off
+  ``mce_site``, ``mce_top`` and ``mce_top_eco1``. The top's flow reads the
+  partition's committed views and runs beside the partition's build.
+
+Run r31 ran the ECO's whole sign-off and the project's own checks on the
+ECO'd top that run r29 made on a copy of run r27's build. ``make signoff``
+of release 1.1 from a clean checkout has not run, so 1.1 is not yet
+signed off as a whole.
+
 1.0.1
 -----
 

@@ -335,10 +335,41 @@ estimates. Hold is at FF.
      - 0 (router)
      - 33,907 cells, 79.1% with the partitions
 
-Run r29, the first trials of engineering change 1 on a copy of r27's top,
-has a record of its own: 600 cells added and their equivalence proved by
-the stage's own check, and a detailed route of the changed nets that has
-not converged.
+ECO 1 runs on its own top, ``mce_top_eco1``, made from a copy of r27's
+released top:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - level
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold (ps)
+     - overflow
+     - DRC
+     - area (cells, um2)
+   * - r29
+     - ``mce_top_eco1``
+     - ECO stage routed, final stage, sign-off's frozen, equiv and the ECO's goals passed
+     - +12.0 (estimate)
+     - 0
+     - +14.0
+     - 0
+     - 0 (router)
+     - 600 cells added, none removed or moved, 679 nets rerouted
+   * - r31
+     - ``mce_top_eco1``
+     - r29's database, whole sign-off passed but ``record``, own checks passed, views written
+     - +12.0 (estimate)
+     - 0
+     - +14.0
+     - 0
+     - 0 (deck, judged rules)
+     - 34,507 cells, 4,789.2 um2 of cells
+
+Runs r29 and r31 have records of their own.
 
 Run r28, the miter proofs of the partition's two surviving elastic buffer
 mutants, has a record of its own: both equal to the design (unbounded, ABC's

@@ -17,30 +17,46 @@ the centre channel, and the six covariance SRAMs as three facing pairs
 along the north edge with the lanes and the control between them. The
 partition alone and both levels' clock nets are in `doc/images`.
 
-## Release 1.0.1
+## Release 1.1
 
-This state is release 1.0.1. It holds the RTL and its testbench, the
+This state is release 1.1. It holds the RTL and its testbench, the
 reference model, the constraints of both modes, the flow of both levels
 with its own floorplan, grid, clock, scan and ECO scripts, the sign-off
 configurations, the hand-off abstracts and stand-alone constraints of both
 levels in `views/`, the Gray bus report (`doc/gray_buses.rst`), the ppm and
 skew simulation (`doc/ppm_simulation.rst`) and the integration notes
-(`doc/integration.rst`). What changed since release 1.0 is in
-`doc/release_notes.rst`: the Liberty views list each pin's timing groups in
-a fixed order, and the views carry constraints for each level, mode and
-corner that read without the sign-off command.
+(`doc/integration.rst`). Release 1.1 is release 1.0.1 with engineering
+change 1 (ECO 1, `eco/eco1`): four `LATE_P` registers at 0x030 to 0x03C
+that count, for each partition, the alignment time-outs taken while its
+head bank was not ready. The change is made as an ECO on release 1.0.1's
+final top. Its RTL and bench changes are patches that `make` applies to a
+copy, so the frozen RTL, bench and scripts still build release 1.0.1, and
+the partitions keep their released views. The ECO'd top's views are in
+`views/eco1`. What changed in each release is in `doc/release_notes.rst`.
 
-Both levels are **signed off**. Run r26, one `make signoff` from a clean
-checkout of release 1.0 (commit d2fc024) with an empty build folder, built
-the layout of both levels: `SIGNOFF PASS mce_site: 29 passed` and
-`SIGNOFF PASS mce_top: 30 passed`. Run r27 ran `make signoff` with
-`--record` on release 1.0.1's views and hand-off constraints (commit
+ECO 1's whole sign-off ran in run r31 on the ECO'd top of run r29, which
+the ECO stage had made on a copy of run r27's released build: every check of
+`signoff/mce_top_eco1.toml` passed but `record`, which needs the ECO's row
+in `runs/signoff.csv`, and the project's own checks all passed on the
+ECO'd top (record r31). The ECO added 600 cells, removed and moved none,
+and rerouted 679 nets, within its goals of 1,220 cells and 1,300 nets.
+Release 1.1 is **not yet signed off as a whole**: one `make signoff` from a
+clean checkout, which now builds release 1.0.1 and then the ECO, has not
+run.
+
+Release 1.0.1's two levels are **signed off**. Run r26, one `make signoff`
+from a clean checkout of release 1.0 (commit d2fc024) with an empty build
+folder, built the layout of both levels: `SIGNOFF PASS mce_site: 29
+passed` and `SIGNOFF PASS mce_top: 30 passed`. Run r27 ran `make signoff`
+with `--record` on release 1.0.1's views and hand-off constraints (commit
 174c83b), on a copy of r26's build, and passed again at both levels with
 every own check, ten rebuilt views at each level equal to `views/`, and
 the hand-off constraints giving all 66 of sign-off's slacks within 0.05 ps
 (record r27). The views came out equal byte for byte in two work folders
 at two thread counts. A `make signoff` of release 1.0.1 from an empty build
-folder has not been run yet. Its layout stages have r26's inputs.
+folder has not been run yet.
+
+`make signoff ECOS=` builds and signs off release 1.0.1 alone.
 
 Run r23 registered each covariance SRAM group's read word in the egress
 unit (see RTL freeze below) and signed off setup, but left four pins over a
@@ -52,25 +68,25 @@ the top from its clock tree with those ECO changes, after the tree builder's
 order of its clock nets was made independent of the work folder (record
 r25).
 
-| target | limit | measured (runs r26 and r27) |
-|---|---|---|
-| `mce_site` setup and hold | slack 0 at SS and FF | +28.4 ps setup at SS, +10.8 ps hold at FF (estimate) |
-| `mce_top` setup and hold | slack 0 at SS and FF | +12.6 ps setup at SS, hold +16.3 ps at FF in func, and in shift +15.9 ps between registers and +14.8 ps at the `ahb_hrdata[8]` output (estimate) |
-| throughput, lane-cycles per DMRS symbol | 27,648 | 13,824 cycles x 2 lanes = 27,648 (bench `test=workload`) |
-| required ppm and skew simulation | under 50,000 cycles, no overflow, output as the model | 35,786 cycles, fill 0 to 57 of 64, output equal, on the RTL and both final netlists |
-| partition utilization | 54% | 53.2% routed |
-| channels between partitions | 12 um | 11.868 um |
-| Gray bus delay and spread | 600 ps, 150 ps | 312.8 ps, 35.5 ps (every bus of all four instances) |
-| `mce_site` skew and insertion | 80 ps, 350 ps | `core_clk` 30.1 and 290.8 ps, `site_clk` 14.9 and 196.3 ps at SS |
-| core_clk skew and insertion across the hierarchy | 100 ps, 600 ps from the port | 83.5 ps, 478.3 ps (flat timing at SS), 76.0 and 314.6 ps at FF |
-| flat timing of the whole slice | slack 0 in both modes at SS and FF | setup +12.6 ps at SS in func, hold +7.5 ps at FF in shift, no pin over a slew or capacitance limit |
-| SLVT share | 32% | 5.4% (`mce_site`), 1.9% (`mce_top`) |
-| static IR drop | 0.5% partition, 2.5% top | 0.40% (`mce_site`), 2.04% on the worse rail (`mce_top`), estimates |
-| slew, capacitance, fanout | the library's limits, 160 ps at a partition's data inputs | within at both levels |
-| power, sustained workload | none | 39.4 mW each partition, 220.3 mW the slice (estimates) |
-| mutants caught | 26 of 30, 14 of 20 in control | 100% and 95% (`mce_top`), 100% and 85% (`mce_site`); two of the partition's three control survivors proved equal to the design (record r28) |
-| line and branch coverage | 90% | 100% and 100% at both levels, two reasoned exclusions |
-| cells | 25,000 a partition and 18,000 the top, planned | 37,611 a partition at synthesis (40,573 placed), 28,638 the top at two lanes at synthesis (33,907 placed) |
+| target | limit | release 1.0.1 (runs r26 and r27) | ECO 1 (run r31) |
+|---|---|---|---|
+| `mce_site` setup and hold | slack 0 at SS and FF | +28.4 ps setup at SS, +10.8 ps hold at FF (estimate) | the released partition |
+| `mce_top` setup and hold | slack 0 at SS and FF | +12.6 ps setup at SS, hold +16.3 ps at FF in func, and in shift +15.9 ps between registers and +14.8 ps at the `ahb_hrdata[8]` output (estimate) | +12.0 ps setup at SS, hold +14.0 ps at FF in func, and in shift +14.0 ps between registers and +14.2 ps at the `ahb_hrdata[8]` output (estimate) |
+| throughput, lane-cycles per DMRS symbol | 27,648 | 13,824 cycles x 2 lanes = 27,648 (bench `test=workload`) | 27,648 (bench `test=workload` on the patched RTL) |
+| required ppm and skew simulation | under 50,000 cycles, no overflow, output as the model | 35,786 cycles, fill 0 to 57 of 64, output equal, on the RTL and both final netlists | bench `test=ppm` passes on the patched RTL, its synthesis and the ECO's final netlist |
+| partition utilization | 54% | 53.2% routed | the released partition |
+| channels between partitions | 12 um | 11.868 um | 11.868 um, outline and placement frozen |
+| Gray bus delay and spread | 600 ps, 150 ps | 312.8 ps, 35.5 ps (every bus of all four instances) | the released partition |
+| `mce_site` skew and insertion | 80 ps, 350 ps | `core_clk` 30.1 and 290.8 ps, `site_clk` 14.9 and 196.3 ps at SS | the released partition |
+| core_clk skew and insertion across the hierarchy | 100 ps, 600 ps from the port | 83.5 ps, 478.3 ps (flat timing at SS), 76.0 and 314.6 ps at FF | 83.6 ps, 478.3 ps (flat timing at SS), 76.3 and 314.8 ps at FF |
+| flat timing of the whole slice | slack 0 in both modes at SS and FF | setup +12.6 ps at SS in func, hold +7.5 ps at FF in shift, no pin over a slew or capacitance limit | setup +12.0 ps at SS in func, hold +7.5 ps at FF in shift, no pin over a slew or capacitance limit |
+| SLVT share | 32% | 5.4% (`mce_site`), 1.9% (`mce_top`) | 1.8% (`mce_top`) |
+| static IR drop | 0.5% partition, 2.5% top | 0.40% (`mce_site`), 2.04% on the worse rail (`mce_top`), estimates | 2.04% on the worse rail (`mce_top`), estimate |
+| slew, capacitance, fanout | the library's limits, 160 ps at a partition's data inputs | within at both levels | within |
+| power, sustained workload | none | 39.4 mW each partition, 220.3 mW the slice (estimates) | 220.4 mW the slice (estimate) |
+| mutants caught | 26 of 30, 14 of 20 in control | 100% and 95% (`mce_top`), 100% and 85% (`mce_site`); two of the partition's three control survivors proved equal to the design (record r28) | 100% and 95% (`mce_top`), one of 30 in `late_counts`, caught by `test=late` |
+| line and branch coverage | 90% | 100% and 100% at both levels, two reasoned exclusions | 100% and 100%, the same two exclusions |
+| cells | 25,000 a partition and 18,000 the top, planned | 37,611 a partition at synthesis (40,573 placed), 28,638 the top at two lanes at synthesis (33,907 placed) | 600 added, none removed or moved (goal 1,220), 29,486 the patched top at synthesis (34,507 placed) |
 
 The SRAM and register file views exist at the typical corner only, so every
 timing, power and drop figure that passes through them is an estimate.
