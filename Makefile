@@ -350,37 +350,41 @@ abstracts: $(BUILD)/mce_site/views.done $(BUILD)/mce_top/views.done $(if $(ECOS)
 # and signs off release 1.0.1 alone.
 .PHONY: signoff reports check-selftest-final xcheck-final scan-sim-final lockstep-final power-sources
 ECOS ?= eco1
-OWN_CHECKS = reports check-selftest-final xcheck-final scan-sim-final lockstep-final $(if $(ECOS),eco1-checks)
+OWN_CHECKS = reports check-selftest-final xcheck-final scan-sim-final lockstep-final
 
-# The top's flow runs beside the partition's, and then the ECO's synthesis.
-# The top's final stage waits for the partition. The two levels' sign-off
-# then runs in turn beside the ECO stage, and the ECO's, which reads the
-# partition's report, beside the own checks. No two makes build the same
-# target at once, and each sign-off logs to build/logs with its exit status.
-signoff_logged = { $(MAKE) --no-print-directory $(1)-signoff > $(BUILD)/logs/$(1)-signoff.log 2>&1; \
-	echo $$? > $(BUILD)/logs/$(1)-signoff.status; }
+# The top's flow runs beside the partition's and then the ECO's synthesis,
+# and the top's final stage waits for them. The two levels' sign-off, one
+# after the other, and the release's own checks then run beside the ECO
+# stage, and the ECO's sign-off, which reads the partition's report, beside
+# the ECO's own checks. No two makes build the same target at once. Each
+# background make logs to build/logs and leaves its exit status there.
+logged = { $(MAKE) --no-print-directory $(1) > $(BUILD)/logs/$(2).log 2>&1; echo $$? > $(BUILD)/logs/$(2).status; }
+signoff_jobs = mce_site mce_site-signoff mce_top-signoff checks $(if $(ECOS),eco1-synth mce_top_eco1-signoff)
 signoff:
 	mkdir -p $(BUILD)/logs
-	rm -f $(BUILD)/logs/*-signoff.status
+	rm -f $(addprefix $(BUILD)/logs/,$(addsuffix .status,$(signoff_jobs)))
 	status=0; \
-	$(MAKE) --no-print-directory mce_site-views > $(BUILD)/logs/mce_site.log 2>&1 & site=$$!; \
+	{ $(call logged,mce_site-views,mce_site); $(if $(ECOS),$(call logged,eco1-synth,eco1-synth);) } & \
 	$(MAKE) --no-print-directory mce_top-eco || status=1; \
-	if [ -n "$(ECOS)" ]; then $(MAKE) --no-print-directory eco1-synth || status=1; fi; \
-	wait $$site || { tail -n 20 $(BUILD)/logs/mce_site.log; exit 1; }; \
+	wait; \
+	tail -n 2 $(BUILD)/logs/mce_site.log; \
+	[ "$$(cat $(BUILD)/logs/mce_site.status)" = 0 ] || status=1; \
 	[ $$status -eq 0 ] && $(MAKE) --no-print-directory mce_top-views || exit 1; \
-	{ $(call signoff_logged,mce_site); $(call signoff_logged,mce_top); } & \
+	{ $(call logged,mce_site-signoff,mce_site-signoff); $(call logged,mce_top-signoff,mce_top-signoff); } & levels=$$!; \
+	{ checks=0; for target in $(OWN_CHECKS); do \
+		$(MAKE) --no-print-directory $$target >> $(BUILD)/logs/checks.log 2>&1 || checks=1; \
+	done; echo $$checks > $(BUILD)/logs/checks.status; } & \
 	if [ -n "$(ECOS)" ]; then \
 		$(MAKE) --no-print-directory mce_top_eco1-views || status=1; \
-		while [ ! -f $(BUILD)/logs/mce_site-signoff.status ]; do sleep 30; done; \
-		[ $$status -eq 0 ] && $(call signoff_logged,mce_top_eco1) & \
+		while [ ! -f $(BUILD)/logs/mce_site-signoff.status ] && kill -0 $$levels 2> /dev/null; do sleep 30; done; \
+		[ $$status -eq 0 ] && $(call logged,mce_top_eco1-signoff,mce_top_eco1-signoff) & \
+		$(MAKE) --no-print-directory eco1-checks || status=1; \
 	fi; \
-	for target in $(OWN_CHECKS); do \
-		$(MAKE) --no-print-directory $$target || status=1; \
-	done; \
 	wait; \
-	for level in mce_site mce_top $(if $(ECOS),mce_top_eco1); do \
-		tail -n 3 $(BUILD)/logs/$$level-signoff.log; \
-		[ "$$(cat $(BUILD)/logs/$$level-signoff.status 2>/dev/null)" = 0 ] || status=1; \
+	grep -hE '^(pass|FAIL|MISSED)  |^[a-z_ ]+: (PASS|FAIL)' $(BUILD)/logs/checks.log; \
+	for job in $(signoff_jobs); do \
+		case $$job in *-signoff) tail -n 3 $(BUILD)/logs/$$job.log ;; esac; \
+		[ "$$(cat $(BUILD)/logs/$$job.status 2>/dev/null)" = 0 ] || { echo "signoff: $$job failed"; status=1; }; \
 	done; \
 	exit $$status
 

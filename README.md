@@ -142,13 +142,16 @@ a six-thread partition build.
 | `make proofs` | the miter proofs of the partition's two surviving elastic buffer mutants, outside CI (about 52 minutes) |
 | `make power-sources`, `make pictures` | the bump feed points for sign-off, and the pictures in `doc/images` |
 
-`make signoff` runs the project's own reports after the command: flat
+`make signoff` runs the project's own reports beside the command: flat
 timing of both final netlists with their parasitics in every mode and
 corner, clock skew and insertion per domain, partition utilization and
 channel widths, the SLVT share, the Gray buses' delay and spread, the
 four-state simulation, the scan shift simulation of the final netlists and
-the lockstep simulation. Each of them runs even when one before it fails,
-and `make signoff` then fails at the end. `SIGNOFF_FLAGS=--record` writes
+the lockstep simulation, on the released top and on the ECO'd top. Each of
+them runs even when one before it fails, and `make signoff` then fails at
+the end. The top's flow runs beside the partition's, and the two levels'
+sign-off and the release's own checks beside the ECO stage. Every
+background step logs to `build/logs` with its exit status. `SIGNOFF_FLAGS=--record` writes
 each level's sign-off figures to `runs/signoff.csv`. No constraint sets a
 clock-path transition limit,
 so there is no clock-pin slew report. The sign-off command's electrical
