@@ -34,11 +34,16 @@ copy, so the frozen RTL, bench and scripts still build release 1.0.1, and
 the partitions keep their released views. The ECO'd top's views are in
 `views/eco1`. What changed in each release is in `doc/release_notes.rst`.
 
-ECO 1's whole sign-off ran in run r31 on the ECO'd top of run r29, which
-the ECO stage had made on a copy of run r27's released build: every check of
-`signoff/mce_top_eco1.toml` passed but `record`, which needs the ECO's row
-in `runs/signoff.csv`, and the project's own checks all passed on the
-ECO'd top (record r31). The ECO added 600 cells, removed and moved none,
+ECO 1's whole sign-off ran twice in run r31 on the ECO'd top of run r29,
+which the ECO stage had made on a copy of run r27's released build. The
+first run passed every check of `signoff/mce_top_eco1.toml` but `record`,
+which needs the ECO's rows in `runs/signoff.csv`. The second, with
+`--record`, wrote them and passed `rebuilt`, but failed the comparison with
+the RTL (`rtl`), which had passed in the first run and passed twice more
+alone on the same files. That item stands in `signoff/pending` as a fault
+of the command, and the lockstep run of the patched RTL against the ECO's
+netlists (22 of 22 runs with no difference) stands in for it. The
+project's own checks all passed on the ECO'd top (record r31). The ECO added 600 cells, removed and moved none,
 and rerouted 679 nets, within its goals of 1,220 cells and 1,300 nets.
 Release 1.1 is **not yet signed off as a whole**: one `make signoff` from a
 clean checkout, which now builds release 1.0.1 and then the ECO, has not
