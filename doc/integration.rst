@@ -538,9 +538,11 @@ the released top's but for its first line, since no pin, blockage or
 outline moved, so the chip's floorplan and routing stay as they are. The
 Liberty views and the hand-off constraints carry the ECO'd top's timing,
 and the hand-off check (``make eco1-handoff-check``) gave all 30 of its
-sign-off slacks within 0.05 ps in run r31. That run passed every check of
-the ECO's sign-off but ``record`` on the ECO'd top of run r29, and every
-own check. One ``make signoff`` of release 1.1 from a clean checkout has
+sign-off slacks within 0.05 ps in run r31. Run r31's two whole sign-off runs of the ECO'd
+top passed every check between them, but the second failed the comparison
+with the RTL that the first and two later runs passed on the same files,
+which ``signoff/pending`` lists as a fault of the command. Every own check
+passed. One ``make signoff`` of release 1.1 from a clean checkout has
 not run.
 
 An integrator should still note the following:

@@ -27,8 +27,11 @@ other register are as in 1.0.1.
   ``mce_site``, ``mce_top`` and ``mce_top_eco1``. The top's flow reads the
   partition's committed views and runs beside the partition's build.
 
-Run r31 ran the ECO's whole sign-off and the project's own checks on the
-ECO'd top that run r29 made on a copy of run r27's build. ``make signoff``
+Run r31 ran the ECO's whole sign-off twice and the project's own checks on
+the ECO'd top that run r29 made on a copy of run r27's build. Every check
+passed in one of the two runs. The second failed the comparison with the
+RTL, which passed in the first and twice more alone on the same files, so
+it is listed in ``signoff/pending`` as a fault of the command. ``make signoff``
 of release 1.1 from a clean checkout has not run, so 1.1 is not yet
 signed off as a whole.
 
