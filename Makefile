@@ -438,12 +438,13 @@ lockstep-final: $(BUILD)/mce_site/6_final.gds $(BUILD)/mce_top/6_final.gds
 	LOCKSTEP_WORK=$(BUILD)/lockstep scripts/lockstep.sh --top $(BUILD)/mce_top/6_final.v \
 		--site $(BUILD)/mce_site/6_final.v --jobs $(NUM_CORES)
 
-# miter proofs that the partition's two surviving elastic buffer mutants
-# equal the design, with two bad mutants that must fail, outside CI (about
-# 52 minutes on three threads)
+# miter proofs that the partition's two surviving elastic buffer mutants and
+# the top's surviving PRB averager mutant equal the design, each with bad
+# mutants that must fail, outside CI (about 57 minutes on three threads)
 .PHONY: proofs
 proofs:
 	FORMAL_WORK=$(abspath $(BUILD))/formal FORMAL_JOBS=3 formal/run_mutant_proofs.sh
+	FORMAL_WORK=$(abspath $(BUILD))/formal/prb_avg formal/run_prb_avg_proof.sh
 
 # landing checks, as .ci/run calls them
 ci:

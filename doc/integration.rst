@@ -550,9 +550,9 @@ An integrator should still note the following:
 * Every figure that rests on the SRAM and register file views is an
   estimate, as described under Estimates.
 * One control mutant survives at the top, in both releases: the valid and
-  end mark stages of one partition's PRB averager lose their reset. They
-  fill with zeros during any reset of the specified length, so by reading
-  the RTL it is equal to the design, which is not proved (run r31 record).
+  end mark stages of one partition's PRB averager lose their reset. It is
+  proved equal to the design under the specified reset length (run r32
+  record).
 * Three control mutants survive at the partition. Two of them, in the
   elastic buffer, are proved equal to the design (run r28 record). The
   third needs 2^21 symbols to show (run r17 record, section Control

@@ -4,7 +4,7 @@ set -u
 
 root=$(cd "$(dirname "$0")/.." && pwd)
 cd "$root"
-work=${FORMAL_WORK:-/var/cache/mce-prb-proof}
+work=${FORMAL_WORK:-$root/build/formal/prb_avg}
 limit=${FORMAL_TIMEOUT:-900}
 cases=tests/cases/mutants
 source=rtl/site/site_prb_avg.sv

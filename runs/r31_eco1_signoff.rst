@@ -135,11 +135,8 @@ Survivor 91
 
 The control mutant that survives stops the reset of the valid and end
 mark stages of ``u_site3.u_dsp.u_prb_avg0``. It survived the release's top
-run r27 as well, where no record named it. By reading the RTL, every input
-of those stages comes from registers that the same reset clears, and the
-stages are at most ten deep, so within a reset of the specified 32 cycles
-they fill with zeros and leave it equal to the design. This is reasoning,
-not a proof.
+run r27 as well, where no record named it. Run r32 proves it equal to the
+design under the specified reset length.
 
 Record run
 ----------

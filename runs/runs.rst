@@ -371,6 +371,10 @@ released top:
 
 Runs r29 and r31 have records of their own.
 
+Run r32, the miter proof of the top's surviving PRB averager mutant, has a
+record of its own: equal to the design under the specified reset length
+(unbounded, ABC's PDR), and two bad cases caught.
+
 Run r28, the miter proofs of the partition's two surviving elastic buffer
 mutants, has a record of its own: both equal to the design (unbounded, ABC's
 PDR), and two bad mutants caught.

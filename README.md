@@ -89,7 +89,7 @@ r25).
 | static IR drop | 0.5% partition, 2.5% top | 0.40% (`mce_site`), 2.04% on the worse rail (`mce_top`), estimates | 2.04% on the worse rail (`mce_top`), estimate |
 | slew, capacitance, fanout | the library's limits, 160 ps at a partition's data inputs | within at both levels | within |
 | power, sustained workload | none | 39.4 mW each partition, 220.3 mW the slice (estimates) | 220.4 mW the slice (estimate) |
-| mutants caught | 26 of 30, 14 of 20 in control | 100% and 95% (`mce_top`), 100% and 85% (`mce_site`); two of the partition's three control survivors proved equal to the design (record r28) | 100% and 95% (`mce_top`), one of 30 in `late_counts`, caught by `test=late` |
+| mutants caught | 26 of 30, 14 of 20 in control | 100% and 95% (`mce_top`), 100% and 85% (`mce_site`); the top's control survivor (record r32) and two of the partition's three (record r28) proved equal to the design | 100% and 95% (`mce_top`), one of 30 in `late_counts`, caught by `test=late` |
 | line and branch coverage | 90% | 100% and 100% at both levels, two reasoned exclusions | 100% and 100%, the same two exclusions |
 | cells | 25,000 a partition and 18,000 the top, planned | 37,611 a partition at synthesis (40,573 placed), 28,638 the top at two lanes at synthesis (33,907 placed) | 600 added, none removed or moved (goal 1,220), 29,486 the patched top at synthesis (34,507 placed) |
 
@@ -103,6 +103,12 @@ release bars and lets no item stay open, passed on run r27's build at both
 levels (`SIGNOFF PASS mce_site: 30 passed`, `SIGNOFF PASS mce_top: 31 passed`).
 A `make signoff` of release 1.0.1 from an empty build folder has not been
 run.
+
+One control mutant survives at the top (91, the valid and end mark stages
+of one PRB averager without their reset). `make proofs` proves it equal to
+the design with ABC's PDR, under the specified reset length and with the
+block's control inputs quiet from a reset's second cycle, which the RTL
+around it gives (record r32).
 
 Three control mutants survive at the partition. Two are in the elastic
 buffer (92, the core's pointer hold restarting at 11 cycles instead of 16,
@@ -144,7 +150,7 @@ a six-thread partition build.
 | `make reports`, `make check-selftest-final` | the own reports on both final databases (flat timing, clocks, floorplan, SLVT, Gray buses), and each fed a bad copy |
 | `make xcheck-final`, `make scan-sim-final` | the four-state simulation and the scan shift simulation on both final netlists |
 | `make lockstep-final` | the RTL top in lockstep with both final netlists under the bench |
-| `make proofs` | the miter proofs of the partition's two surviving elastic buffer mutants, outside CI (about 52 minutes) |
+| `make proofs` | the miter proofs of the partition's two surviving elastic buffer mutants and the top's surviving PRB averager mutant, outside CI (about 57 minutes) |
 | `make power-sources`, `make pictures` | the bump feed points for sign-off, and the pictures in `doc/images` |
 
 `make signoff` runs the project's own reports beside the command: flat
