@@ -526,7 +526,9 @@ signoff`` and ended with ``SIGNOFF PASS mce_site: 29 passed`` and
 netlists and views are equal to those of runs r21 (partition) and r25
 (top), from which the figures in these notes come. Run r27 wrote release
 1.0.1's views and hand-off constraints on r26's layout and passed the whole
-sign-off again at both levels, with the same figures. The release sign-off (``signoff run --release``), which lets
+sign-off again at both levels, with the same figures. Run r30 built release 1.0.1 again from a clean checkout with an empty
+build folder, to the same layouts, netlists and views byte for byte, and
+passed at both levels with every own check. The release sign-off (``signoff run --release``), which lets
 no item stay open, passed on run r27's build at both levels, with
 ``SIGNOFF PASS mce_site: 30 passed`` and ``SIGNOFF PASS mce_top: 31
 passed``, as it had on run r25's.

@@ -62,8 +62,11 @@ Run r27 wrote the views and hand-off constraints of both levels again on
 run r26's layout, and ran ``make signoff`` with ``--record`` on commit
 174c83b: ``SIGNOFF PASS mce_site: 29 passed`` and ``SIGNOFF PASS mce_top:
 30 passed``, with every own check passing. ``signoff run --release`` passed on its build at both levels. The views
-came out equal byte for byte in two work folders at two thread counts. A ``make signoff`` of
-release 1.0.1 from an empty build folder has not been run yet.
+came out equal byte for byte in two work folders at two thread counts.
+Run r30, one ``make signoff`` from a clean checkout of release 1.0.1
+(commit 7e53296) with an empty build folder, passed at both levels with
+every own check, and its layouts, netlists and views equal run r27's byte
+for byte.
 
 1.0
 ---

@@ -334,6 +334,24 @@ estimates. Hold is at FF.
      - 0
      - 0 (router)
      - 33,907 cells, 79.1% with the partitions
+   * - r30
+     - ``mce_site``
+     - clean checkout of release 1.0.1, empty build folder, whole sign-off passed, equal to r27 byte for byte
+     - +28.4 (estimate)
+     - 0
+     - +10.8
+     - 0
+     - 0 (router)
+     - 40,573 cells, 53.2% routed
+   * - r30
+     - ``mce_top``
+     - the same run, whole sign-off passed, every own check passed, hand-off constraints within 0.05 ps
+     - +12.6 (estimate)
+     - 0
+     - +14.8
+     - 0
+     - 0 (router)
+     - 33,907 cells, 79.1% with the partitions
 
 ECO 1 runs on its own top, ``mce_top_eco1``, made from a copy of r27's
 released top:

@@ -58,8 +58,13 @@ with `--record` on release 1.0.1's views and hand-off constraints (commit
 every own check, ten rebuilt views at each level equal to `views/`, and
 the hand-off constraints giving all 66 of sign-off's slacks within 0.05 ps
 (record r27). The views came out equal byte for byte in two work folders
-at two thread counts. A `make signoff` of release 1.0.1 from an empty build
-folder has not been run yet.
+at two thread counts. Run r30, one `make signoff` with `--record` from a
+clean checkout of release 1.0.1 (commit 7e53296) with an empty build
+folder, took 5 h 11 min and gave `SIGNOFF PASS mce_site: 29 passed` and
+`SIGNOFF PASS mce_top: 30 passed`, with every own check passing. Both
+levels' netlists, views and the top's final DEF came out equal byte for
+byte to run r27's, and the hand-off constraints gave all 66 sign-off
+slacks within 0.05 ps again (record r30).
 
 `make signoff ECOS=` builds and signs off release 1.0.1 alone.
 
@@ -73,7 +78,7 @@ the top from its clock tree with those ECO changes, after the tree builder's
 order of its clock nets was made independent of the work folder (record
 r25).
 
-| target | limit | release 1.0.1 (runs r26 and r27) | ECO 1 (run r31) |
+| target | limit | release 1.0.1 (runs r26, r27 and r30) | ECO 1 (run r31) |
 |---|---|---|---|
 | `mce_site` setup and hold | slack 0 at SS and FF | +28.4 ps setup at SS, +10.8 ps hold at FF (estimate) | the released partition |
 | `mce_top` setup and hold | slack 0 at SS and FF | +12.6 ps setup at SS, hold +16.3 ps at FF in func, and in shift +15.9 ps between registers and +14.8 ps at the `ahb_hrdata[8]` output (estimate) | +12.0 ps setup at SS, hold +14.0 ps at FF in func, and in shift +14.0 ps between registers and +14.2 ps at the `ahb_hrdata[8]` output (estimate) |
@@ -98,11 +103,13 @@ timing, power and drop figure that passes through them is an estimate.
 
 ### What is open
 
-No sign-off item is open. `signoff run --release`, which applies the
-release bars and lets no item stay open, passed on run r27's build at both
-levels (`SIGNOFF PASS mce_site: 30 passed`, `SIGNOFF PASS mce_top: 31 passed`).
-A `make signoff` of release 1.0.1 from an empty build folder has not been
-run.
+No sign-off item of release 1.0.1 is open. `signoff run --release`, which
+applies the release bars and lets no item stay open, passed on run r27's
+build at both levels (`SIGNOFF PASS mce_site: 30 passed`, `SIGNOFF PASS
+mce_top: 31 passed`). For ECO 1, `signoff/pending` lists the comparison
+with the RTL that failed once in run r31 and passed in three other runs on
+the same files, as a fault of the command. `make signoff` with the ECO
+included has not run, so release 1.1 is not signed off as a whole.
 
 One control mutant survives at the top (91, the valid and end mark stages
 of one PRB averager without their reset). `make proofs` proves it equal to
