@@ -136,8 +136,9 @@ model's self-check, `signoff run --only lock,design,bench,mutants` and
 `--only coverage` at both levels, `mce_site` through global placement with
 the placement gate and the floorplan check, `signoff run --early` at both
 levels, the four-state simulation, and the self-tests of the project's own
-checks. It takes about 20 minutes on 15 cores, and about 45 minutes beside
-a six-thread partition build.
+checks, and ECO 1's coverage, bench and mutants on its patched sources. It
+took 38 minutes on 15 cores in its last dry run, where ECO 1's coverage
+and then its bench and mutants were the longest chain.
 
 | target | what it does |
 |---|---|
