@@ -35,7 +35,8 @@
       "+test=reset_site +seed=5",
       "+test=reset_core",
       "+test=reset_mix +seed=7",
-      "+test=timeout"
+      "+test=timeout",
+      "+test=late"
     ]
   },
   "spec": "doc/specification.rst",

@@ -24,6 +24,10 @@ LONG_BEATS = 800
 # 8,192 core cycles, well above the 2,212 that a site needs to deliver a
 # symbol, so the time-out never fires while a match is still coming
 ALIGN_TIMEOUT = 0x0200
+# 512 core cycles, for the late case: above the skew of sites that deliver
+# together, and well below the 2,212 cycles of a symbol, so a held-back
+# symbol always times out
+LATE_TIMEOUT = 0x0020
 SATURATION_LIMIT = 0.005
 
 CASE_DIRECTORY = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tests", "cases")
@@ -340,6 +344,14 @@ def case_timeout():
     return dict(seed=707, plans=plans, expected_started=timestamps[:2], align_timeout=ALIGN_TIMEOUT)
 
 
+def case_late():
+    # Slots 1 to 4 lack their first symbol. The bench sends it itself, held
+    # back at one site, and the aligner's time-outs drop it everywhere.
+    timestamps = slot_timestamps(0x0F00, 6)
+    kept = [t for n, t in enumerate(timestamps) if n not in (2, 4, 6, 8)]
+    return dict(seed=909, plans=normal_plans(kept), expected_started=kept, align_timeout=LATE_TIMEOUT)
+
+
 # Corner case: exact PRB sums at small shifts
 
 # With every phase step at zero the rotator multiplies by 32767 - 101j, close
@@ -485,6 +497,7 @@ CASES = {
     "reset_site": case_reset_site,
     "timeout": case_timeout,
     "corners": case_corners,
+    "late": case_late,
 }
 
 

@@ -52,6 +52,15 @@ module mce_tb_site #(
   int errors = 0;
   int resets = 0;
 
+  // Rising edges so far, counted on the falling edge so that a process woken
+  // by the rising edge reads a settled count, and the edge of the last beat
+  // of the last symbol from filler_at.
+  longint edges = 0;
+  longint last_edge = 0;
+
+  always @(negedge clk)
+    edges++;
+
   // power-on ramp, as in the top-level bench
   initial begin
     rst_n = 1'b1;
@@ -284,6 +293,34 @@ module mce_tb_site #(
       if (abort)
         break;
     end
+    tvalid <= #(DRIVE) 1'b0;
+  endtask
+
+  // Symbols of the right length with random data, back to back, for symbols
+  // that the aligner is meant to drop.
+  task automatic filler(input logic [15:0] first_time, input int symbols);
+    bit taken;
+    @(posedge clk);
+    for (int s = 0; s < symbols; s++) begin
+      for (int k = 0; k < 768; k++) begin
+        if (abort)
+          break;
+        offer({$urandom, $urandom}, (k == 0) ? first_time + 16'(s) : 16'($urandom), k == 767, taken);
+      end
+    end
+    tvalid <= #(DRIVE) 1'b0;
+  endtask
+
+  // One such symbol, started so that its last beat is taken on a site clock
+  // edge whose number is phase modulo period.
+  task automatic filler_at(input logic [15:0] timestamp, input int period, input int phase);
+    bit taken;
+    @(posedge clk);
+    while ((edges + 768) % period != phase)
+      idle(1);
+    for (int k = 0; k < 768; k++)
+      offer({$urandom, $urandom}, (k == 0) ? timestamp : 16'($urandom), k == 767, taken);
+    last_edge = edges;
     tvalid <= #(DRIVE) 1'b0;
   endtask
 

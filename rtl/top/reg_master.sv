@@ -50,6 +50,7 @@ module reg_master #(
   logic [15:0] timeouts;
   logic [15:0] drops [4];
   logic [31:0] top_rdata;
+  logic [15:0] late_rdata;
 
   // decode
   assign region = access_addr[11:8];
@@ -178,6 +179,18 @@ module reg_master #(
     end
   end
 
+  // LATE_P
+  late_counts u_late_counts (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .access_valid  (access_valid),
+    .access_write  (access_write),
+    .access_addr   (access_addr),
+    .timeout_pulse (timeout_pulse),
+    .drop_pulse    (drop_pulse),
+    .late_rdata    (late_rdata)
+  );
+
   // top register read
   always_comb begin
     top_rdata = '0;
@@ -199,6 +212,6 @@ module reg_master #(
 
   // response to the bridge
   assign access_done = (access_valid && !site_read_start) || (site_read_wait && site_rvalid_any);
-  assign access_rdata = site_read_wait ? site_rdata_held : top_rdata;
+  assign access_rdata = (site_read_wait ? site_rdata_held : top_rdata) | {16'd0, late_rdata};
 
 endmodule
