@@ -52,7 +52,9 @@ module ahb_slave (
   assign waiting = !ahb_hreadyout && !ahb_hresp;
   assign first_error = !ahb_hreadyout && ahb_hresp;
 
-  always_ff @(posedge clk) begin
+  // The AHB rule holds hreadyout high and hresp OKAY throughout a reset, so
+  // these two flops take the synchronizer's asynchronous assertion.
+  always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       ahb_hreadyout <= 1'b1;
       ahb_hresp <= 1'b0;

@@ -34,7 +34,7 @@ module aligner (
   logic [1:0]  blackout [8];
 
   logic [3:0]  head_ready;
-  logic [3:0]  head_owned;
+  logic        head_busy;
   logic [15:0] head_time [4];
   logic [3:0]  head_older;
   logic        last_valid;
@@ -44,7 +44,7 @@ module aligner (
   logic        moved;
   logic        compare_valid;
   logic [3:0]  compare_ready;
-  logic [3:0]  compare_owned;
+  logic        compare_busy;
   logic [3:0]  compare_older;
   logic [15:0] compare_time;
   logic [1:0]  compare_kind;
@@ -82,9 +82,9 @@ module aligner (
   always_ff @(posedge clk) begin
     for (int p = 0; p < 4; p++) begin
       head_ready[p] <= ready_q[2*p + head[p]] && !owned[2*p + head[p]] && blackout[2*p + head[p]] == 2'd0;
-      head_owned[p] <= owned[2*p + head[p]];
       head_time[p] <= time_q[2*p + head[p]];
     end
+    head_busy <= owned != 8'd0;
   end
 
   // age
@@ -133,7 +133,7 @@ module aligner (
 
   always_ff @(posedge clk) begin
     compare_ready <= head_ready;
-    compare_owned <= head_owned;
+    compare_busy <= head_busy;
     compare_older <= head_older;
     compare_time <= head_time[0];
     compare_kind <= next_kind;
@@ -144,11 +144,12 @@ module aligner (
   assign aligned = all_ready && compare_older == 4'd0;
 
   // time-out
-  // A head that waits for the grid reader to release its bank holds the
-  // timer, because the wait is ours and not a missing site.
+  // While the grid reader owns banks, the symbol that it reads still holds the
+  // heads that the specification counts from, all of them ready, so the
+  // count stays at zero until those banks are released.
   // The limit is compared a cycle ahead, so the wait lasts one cycle more
   // than 16*ALIGN_TIMEOUT.
-  assign timer_run = !start_valid && any_ready && !all_ready && compare_owned == 4'd0;
+  assign timer_run = !start_valid && any_ready && !all_ready && !compare_busy;
   assign timeout_fire = timer_run && timer_expired;
 
   always_ff @(posedge clk) begin

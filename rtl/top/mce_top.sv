@@ -62,6 +62,7 @@ module mce_top #(
   logic          core_clock;
   logic          host_clock;
   logic          core_rst_sync_n;
+  logic          egress_tvalid;
   logic          core_srst_n;
   logic          core_rst_n_q1;
   logic          core_rst_n_q2;
@@ -477,9 +478,14 @@ module mce_top #(
     .store_rdata   (store_rdata),
     .m_axis_tdata  (m_axis_tdata),
     .m_axis_tuser  (m_axis_tuser),
-    .m_axis_tvalid (m_axis_tvalid),
+    .m_axis_tvalid (egress_tvalid),
     .m_axis_tlast  (m_axis_tlast),
     .m_axis_tready (m_axis_tready)
   );
+
+  // AXI4-Stream drives TVALID low throughout a reset. The egress slice clears
+  // on the third core_clk edge of a reset, so the port takes the
+  // synchronizer's asynchronous assertion as well.
+  assign m_axis_tvalid = egress_tvalid && core_rst_sync_n;
 
 endmodule
