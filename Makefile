@@ -277,9 +277,6 @@ endef
 $(eval $(call level_views,mce_site))
 $(eval $(call level_views,mce_top))
 
-# ECO 1 on the released top
-include eco/eco1/eco1.mk
-
 # The top's own views for the chip, written as the partition's are.
 .PHONY: mce_top-views views abstracts
 mce_top-views: $(BUILD)/mce_top/views.done
@@ -287,7 +284,7 @@ mce_top-views: $(BUILD)/mce_top/views.done
 # hand-off views of both levels in one folder, with the stand-alone
 # constraints of each mode and corner
 VIEWS = $(BUILD)/views
-views: $(BUILD)/mce_site/views.done $(BUILD)/mce_top/views.done $(if $(ECOS),$(ECO1_TOP)/views.done)
+views: $(BUILD)/mce_site/views.done $(BUILD)/mce_top/views.done
 	rm -rf $(VIEWS)
 	mkdir -p $(VIEWS)
 	for level in mce_site mce_top; do \
@@ -297,7 +294,6 @@ views: $(BUILD)/mce_site/views.done $(BUILD)/mce_top/views.done $(if $(ECOS),$(E
 		cp $(BUILD)/$$level/$$level.lef $(BUILD)/$$level/$${level}_*.lib $(BUILD)/$$level/$$level.*.sdc \
 			$(VIEWS)/ || exit 1; \
 	done
-	$(if $(ECOS),$(call eco1_views,$(VIEWS)/eco1,$(VIEWS)/eco1/mce_top))
 	ls -R $(VIEWS)
 
 # The hand-off constraints, read with nothing but the hand-off views and the
@@ -334,54 +330,42 @@ handoff-check: views
 
 # The hand-off abstracts and constraints in the repository, which sign-off
 # holds equal to the rebuilt views ([[rebuilt]])
-abstracts: $(BUILD)/mce_site/views.done $(BUILD)/mce_top/views.done $(if $(ECOS),$(ECO1_TOP)/views.done)
+abstracts: $(BUILD)/mce_site/views.done $(BUILD)/mce_top/views.done
 	mkdir -p views
 	for level in mce_site mce_top; do \
 		cp $(BUILD)/$$level/$$level.lef $(BUILD)/$$level/$${level}_*.lib $(BUILD)/$$level/$$level.*.sdc \
 			views/ || exit 1; \
 	done
-	$(if $(ECOS),$(call eco1_views,views/eco1))
 
 # sign-off from a clean checkout: both levels built to GDS, the command at
-# each (the partition first, since the top's run reads its report), then ECO
-# 1 on the released top with its own sign-off, and the project's own reports
-# on every final database with their self-test. Every own check runs even
-# after one fails, and the target fails at the end. ECOS= leaves the ECO out
-# and signs off release 1.0.1 alone.
-.PHONY: signoff reports check-selftest-final xcheck-final scan-sim-final lockstep-final power-sources
-ECOS ?= eco1
-OWN_CHECKS = reports check-selftest-final xcheck-final scan-sim-final lockstep-final
+# each (the partition first, since the top's run reads its report), and the
+# project's own reports on every final database with their self-test. Every
+# own check runs even after one fails, and the target fails at the end.
+.PHONY: signoff reports check-selftest-final xcheck-final scan-sim-final lockstep-final bench-long power-sources
+OWN_CHECKS = reports check-selftest-final xcheck-final scan-sim-final lockstep-final bench-long
 
-# The top's flow runs beside the partition's and then the ECO's synthesis,
-# and the top's final stage waits for them. The two levels' sign-off, one
-# after the other, and the release's own checks then run beside the ECO
-# stage, and the ECO's sign-off, which reads the partition's report, beside
-# the ECO's own checks. No two makes build the same target at once. Each
+# The top's flow runs beside the partition's, and only the top's final stage
+# waits for it. The two levels' sign-off, one after the other, then runs
+# beside the own checks. No two makes build the same target at once. Each
 # background make logs to build/logs and leaves its exit status there.
 logged = { $(MAKE) --no-print-directory $(1) > $(BUILD)/logs/$(2).log 2>&1; echo $$? > $(BUILD)/logs/$(2).status; }
-signoff_jobs = mce_site mce_site-signoff mce_top-signoff checks $(if $(ECOS),eco1-synth mce_top_eco1-signoff)
+signoff_jobs = mce_site mce_site-signoff mce_top-signoff checks
 signoff:
 	mkdir -p $(BUILD)/logs
 	rm -f $(addprefix $(BUILD)/logs/,$(addsuffix .status,$(signoff_jobs)))
 	status=0; \
-	{ $(call logged,mce_site-views,mce_site); $(if $(ECOS),$(call logged,eco1-synth,eco1-synth);) } & \
+	$(call logged,mce_site-views,mce_site) & \
 	$(MAKE) --no-print-directory mce_top-eco || status=1; \
 	wait; \
 	tail -n 2 $(BUILD)/logs/mce_site.log; \
 	[ "$$(cat $(BUILD)/logs/mce_site.status)" = 0 ] || status=1; \
 	[ $$status -eq 0 ] && $(MAKE) --no-print-directory mce_top-views || exit 1; \
-	{ $(call logged,mce_site-signoff,mce_site-signoff); $(call logged,mce_top-signoff,mce_top-signoff); } & levels=$$!; \
+	{ $(call logged,mce_site-signoff,mce_site-signoff); $(call logged,mce_top-signoff,mce_top-signoff); } & \
 	{ checks=0; for target in $(OWN_CHECKS); do \
 		$(MAKE) --no-print-directory $$target >> $(BUILD)/logs/checks.log 2>&1 || checks=1; \
 	done; echo $$checks > $(BUILD)/logs/checks.status; } & \
-	if [ -n "$(ECOS)" ]; then \
-		$(MAKE) --no-print-directory mce_top_eco1-views || status=1; \
-		while [ ! -f $(BUILD)/logs/mce_site-signoff.status ] && kill -0 $$levels 2> /dev/null; do sleep 30; done; \
-		[ $$status -eq 0 ] && $(call logged,mce_top_eco1-signoff,mce_top_eco1-signoff) & \
-		$(MAKE) --no-print-directory eco1-checks || status=1; \
-	fi; \
 	wait; \
-	grep -hE '^(pass|FAIL|MISSED)  |^[a-z_ ]+: (PASS|FAIL)' $(BUILD)/logs/checks.log; \
+	grep -hE '^(pass|FAIL|MISSED)  |^[a-z_ -]+: (PASS|FAIL)' $(BUILD)/logs/checks.log; \
 	for job in $(signoff_jobs); do \
 		case $$job in *-signoff) tail -n 3 $(BUILD)/logs/$$job.log ;; esac; \
 		[ "$$(cat $(BUILD)/logs/$$job.status 2>/dev/null)" = 0 ] || { echo "signoff: $$job failed"; status=1; }; \
@@ -417,20 +401,32 @@ scan-sim-final: $(BUILD)/mce_site/6_final.gds $(BUILD)/mce_top/6_final.gds
 	SCAN_WORK=$(BUILD)/scan_sim/top scripts/scan_shift_sim.sh $(BUILD)/mce_top/6_final.odb \
 		$(BUILD)/mce_top/scan_chains.rpt $(BUILD)/mce_site/6_final.odb $(BUILD)/mce_site/scan_chains.rpt
 
+# the bench on the RTL, for the runs outside the sign-off set
+BENCH = $(BUILD)/bench
+BENCH_SOURCES = $(sort $(wildcard rtl/macros/*.v rtl/lib/*.sv rtl/site/*.sv rtl/top/*.sv tb/*.sv))
+$(BENCH)/obj/bench: $(BENCH_SOURCES)
+	mkdir -p $(BENCH)
+	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+		--x-initial unique --x-assign unique --top-module mce_tb --Mdir $(BENCH)/obj -o bench \
+		-Irtl/lib -Irtl/site -Irtl/top $(BENCH_SOURCES) -j $(NUM_CORES) > $(BENCH)/build.log 2>&1 \
+		|| { tail -20 $(BENCH)/build.log; exit 1; }
+
 # The bench's ppm fill check must fail on the ppm case with a short symbol
 # added at site 0.
-BENCH_SELFTEST = $(BUILD)/bench_selftest
 .PHONY: bench-selftest
-bench-selftest:
-	mkdir -p $(BENCH_SELFTEST)
-	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
-		--x-initial unique --x-assign unique --top-module mce_tb --Mdir $(BENCH_SELFTEST)/obj -o bench \
-		-Irtl/lib -Irtl/site -Irtl/top rtl/macros/*.v rtl/lib/*.sv rtl/site/*.sv rtl/top/*.sv tb/*.sv \
-		-j $(NUM_CORES) > $(BENCH_SELFTEST)/build.log 2>&1
-	$(BENCH_SELFTEST)/obj/bench +test=ppm +case=ppm_bad_fill > $(BENCH_SELFTEST)/ppm_bad_fill.log 2>&1 || true
-	grep -q "took 2308 beats at its port and wrote 3 symbols" $(BENCH_SELFTEST)/ppm_bad_fill.log
-	grep -q "^BENCH FAIL" $(BENCH_SELFTEST)/ppm_bad_fill.log
+bench-selftest: $(BENCH)/obj/bench
+	$(BENCH)/obj/bench +test=ppm +case=ppm_bad_fill > $(BENCH)/ppm_bad_fill.log 2>&1 || true
+	grep -q "took 2308 beats at its port and wrote 3 symbols" $(BENCH)/ppm_bad_fill.log
+	grep -q "^BENCH FAIL" $(BENCH)/ppm_bad_fill.log
 	echo "bench-selftest: PASS, the ppm fill check failed on ppm_bad_fill"
+
+# One LATE_P count taken to 0xFFFF, about 11 minutes, too long for the
+# sign-off set
+bench-long: $(BENCH)/obj/bench
+	$(BENCH)/obj/bench +test=late_saturation > $(BENCH)/late_saturation.log 2>&1 \
+		|| { tail -20 $(BENCH)/late_saturation.log; exit 1; }
+	grep -q "^BENCH PASS" $(BENCH)/late_saturation.log || { tail -20 $(BENCH)/late_saturation.log; exit 1; }
+	echo "bench-long: PASS, +test=late_saturation"
 
 # RTL top in lockstep with the final netlists under the bench, and its
 # self-test, in place of the sign-off command's RTL comparison at the top

@@ -53,24 +53,13 @@ function_checks() {
     run signoff/mce_site.toml --only lock,design,bench,mutants -j 6 --out build/signoff/ci_site
 }
 
-# line and branch coverage at both levels and of ECO 1, side by side, then
-# the function checks of ECO 1
+# line and branch coverage at both levels, side by side
 coverage_checks() {
   step signoff_coverage_top signoff_step "$out/signoff_coverage_top" \
     run signoff/mce_top.toml --only coverage -j 2 --out build/signoff/ci_cov_top &
   step signoff_coverage_site signoff_step "$out/signoff_coverage_site" \
     run signoff/mce_site.toml --only coverage -j 2 --out build/signoff/ci_cov_site &
-  step signoff_coverage_eco1 eco1_step coverage_eco1 coverage -j 2 --out build/signoff/ci_cov_eco1 &
   wait
-  step signoff_function_eco1 eco1_step function_eco1 lock,design,bench,mutants -j 4 --out build/signoff/ci_eco1
-}
-
-# ECO 1's checks on its patched copy of the sources
-eco1_step() {
-  make --no-print-directory eco1-sources || return 1
-  local name=$1 only=$2
-  shift 2
-  signoff_step "$out/signoff_$name" run signoff/mce_top_eco1.toml --only "$only" "$@"
 }
 
 # the partition through global placement, with the gates on its database,

@@ -1,6 +1,12 @@
 ECO 1: late-site counters
 =========================
 
+Release 1.2 builds the top from RTL and a testbench that hold these
+changes, so make no longer runs this ECO. Its patches, scripts and make
+rules run at commit 423150d (release 1.1), whose Makefile includes
+``eco/eco1/eco1.mk`` and whose ``signoff/`` holds the ECO's sign-off
+configuration, kept here as ``mce_top_eco1.toml``.
+
 The patch adds the four ``LATE_P`` top registers of release 1.1 at 0x030 +
 4 * P. They live in a module of their own, ``late_counts`` in
 ``rtl/top/late_counts.sv``, which ``reg_master`` instantiates. It holds four
