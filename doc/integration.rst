@@ -344,7 +344,9 @@ two-stage synchronizer in its own domain, so it needs no timing relation to
 any clock. Inside the block the path from each reset port to its
 synchronizer is bounded to 600 ps and has no hold check. Each reset must be
 held for its minimum length with the clocks named in the table running
-(interface specification, section Resets).
+(interface specification, section Resets). A core reset taken while a site
+clock is stopped can leave that partition's elastic buffer out of step, and
+a site reset of that partition with both clocks running puts it back.
 
 .. list-table::
    :header-rows: 1

@@ -234,13 +234,19 @@ subcarriers 0 to 767 in order, with ``tlast`` on the last.
 eight of its 64 entries are free, and while the four-entry header FIFO is
 full. The free-entry margin covers the pointer synchronizer's round trip at
 the ppm extremes, so a sender that honours ``tready`` can never overflow the
-buffer.
+buffer. The register file's read port holds one more beat ahead of the
+framer, so at most 58 beats wait between the port and the framer.
 
 A symbol that is shorter or longer than 768 beats is dropped whole and
 counted in ``LENGTH_ERRORS``. A one-beat symbol (``tlast`` on its first beat)
-is a short symbol, and its timestamp is consumed with it. For a long symbol, the beats after the 768th
-are discarded up to and including the next ``tlast``. A symbol waits in the
-buffer, and ``tready`` falls in time, when both grid banks are full.
+is a short symbol, and its timestamp is consumed with it. For a long symbol,
+the beats after the 768th are discarded up to and including the next
+``tlast``. A symbol is counted as long at its 768th beat without ``tlast``,
+so a site reset after that beat counts no reset drop for it. A symbol waits
+in the buffer, and ``tready`` falls in time, when both grid banks are full.
+
+A site clock may stop outside a flush. The beat taken on its last rising
+edge enters the buffer on its next one.
 
 Grid bank handshake
 -------------------
@@ -306,12 +312,15 @@ Configuration port
 The AHB-Lite slave decodes a 4 KiB window on ``ahb_haddr[11:0]``. A transfer
 starts when ``ahb_hsel``, ``ahb_hready`` and ``ahb_htrans[1]`` are high. Only
 32-bit transfers (``ahb_hsize = 2``) to word addresses are served; any other
-size or an unaligned address gets the two-cycle ERROR response. Every
-accepted access crosses into the core domain through the configuration
-bridge, one at a time. A transfer takes 5 ``hclk`` wait states, or 6 for a
-partition register read, plus one or two where a synchronizer resolves a
-cycle late. Back-to-back transfers see 6 to 8, because each request waits
-for the previous acknowledge to fall. ``ahb_hresp`` is OKAY for every served access. The fabric sees
+size or an unaligned address gets the two-cycle ERROR response. The slave
+answers the reserved window itself, with no wait state. Every other accepted
+access crosses into the core domain through the configuration bridge, one at
+a time. A transfer takes 5 ``hclk`` wait states, or 6 for a partition
+register read, plus one or two where a synchronizer resolves a cycle late. A
+transfer that starts within two ``hclk`` cycles after a bridged transfer ends
+can wait one more, because its request waits for the previous acknowledge to
+fall, so back-to-back transfers see 6 to 8, or 7 to 9 for a partition
+register read. ``ahb_hresp`` is OKAY for every served access. The fabric sees
 accesses complete in order, and an access is finished in the core domain
 before the next one starts there.
 
@@ -335,6 +344,8 @@ Address map
      - partition P registers, word index ``ahb_haddr[7:2]``
    * - 0x500 to 0xFFF
      - reserved: reads return 0, writes are ignored, response OKAY
+
+In every register, bits outside the listed fields read 0 and ignore writes.
 
 Top registers
 ~~~~~~~~~~~~~
@@ -573,7 +584,8 @@ two or three ``core_clk`` edges in every ``site_clk`` period (2.88 on
 average), and both clocks running. A site clock several times faster, or
 one that stops during a flush, can let a side leave flush before the other
 has cleared its pointers, and the buffer is then not specified (proofs of
-record r28).
+record r28). It stays so, with no status to show it, until a site reset of
+that partition with both clocks running.
 
 Scan
 ----

@@ -388,7 +388,10 @@ older than one another, so all are dropped.
 
 The optional time-out counts the cycles in which at least one head is ready
 and at least one is not, and restarts at zero whenever that is not the case.
-When the count reaches ``ALIGN_TIMEOUT`` x 16, every ready head is dropped.
+The count (20 bits, wrapping) runs whatever ``ALIGN_TIMEOUT`` is. A time-out
+is taken in the first cycle in which ``ALIGN_TIMEOUT`` is not 0 and the count
+is at least ``ALIGN_TIMEOUT`` x 16, so a limit written below the count takes
+one at once. It drops every ready head.
 
 Covariance store
 ~~~~~~~~~~~~~~~~
@@ -405,7 +408,8 @@ Egress records
 
 Records leave in the order in which the aligner started their symbols. For
 every symbol the top sends the 64 estimate records (PRB 0 to 63), and after
-a symbol with ``idx = 1`` also its 64 covariance records (PRB 0 to 63).
+a symbol with ``idx = 1`` also its 64 covariance records (PRB 0 to 63),
+after its estimate records.
 
 .. list-table::
    :header-rows: 1
@@ -421,7 +425,8 @@ a symbol with ``idx = 1`` also its 64 covariance records (PRB 0 to 63).
    * - covariance, two symbols
      - 12
      - beat ``b`` holds entries ``3b``, ``3b+1``, ``3b+2`` in bits 39:0, 79:40
-       and 119:80; bits 127:120 are zero
+       and 119:80, each with its real part in the low 20 bits; bits 127:120
+       are zero
      - 1
    * - covariance, one symbol
      - 12
