@@ -19,7 +19,10 @@ module late_counts (
   logic        late_write;
   logic        late_read;
   logic [1:0]  partition;
-  logic [15:0] counts [4];
+  // A packed array, so that synthesis infers no memory, whose read port would
+  // take a copy of the bridge's access_addr register outside its crossing
+  // constraints.
+  logic [3:0][15:0] counts;
 
   // decode
   assign late_access = access_valid && access_addr[11:4] == 8'h03;
