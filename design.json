@@ -36,7 +36,10 @@
       "+test=reset_core",
       "+test=reset_mix +seed=7",
       "+test=timeout",
-      "+test=late"
+      "+test=late",
+      "+test=reset_egress",
+      "+test=reset_ahb_wait",
+      "+test=timeout_read"
     ]
   },
   "spec": "doc/specification.rst",

@@ -2095,6 +2095,271 @@ module mce_tb;
     check_counts("after a write to TIMEOUTS");
   endtask
 
+  // resets that meet a held handshake
+
+  // m_axis_tvalid rising while the core reset is watched
+  bit egress_watch = 1'b0;
+  int egress_rises = 0;
+
+  always @(posedge m_axis_tvalid)
+    if (egress_watch)
+      egress_rises++;
+
+  // ahb_hreadyout falling or ahb_hresp rising while hreset_n is watched
+  bit host_watch = 1'b0;
+  int host_changes = 0;
+
+  always @(ahb_hreadyout or ahb_hresp)
+    if (host_watch && (!ahb_hreadyout || ahb_hresp))
+      host_changes++;
+
+  // The core domain leaves reset on the fourth core_clk edge after
+  // core_rst_n rises, or the fifth where the synchronizer misses the release.
+  localparam int CORE_RESET_CYCLES = 32;
+  localparam int CORE_LEAVE_EDGES = 5;
+
+  // Core reset while egress holds a beat that m_axis_tready refuses. The
+  // reset clears m_axis_tvalid asynchronously, so the check starts before
+  // the next core_clk edge, not once the reset has crossed the synchronizer.
+  // tready then rises, and no beat may transfer until the core domain is out
+  // of reset. The case then runs again from a fresh start.
+  task automatic run_reset_egress();
+    int valid_edges;
+    int first_valid;
+    int taken;
+    power_on();
+    load_case(case_name);
+    configure();
+    for (int p = 0; p < 4; p++) begin
+      range_first[p] = 0;
+      range_last[p] = site_lines[p];
+    end
+    plan(1'b0, 0, expect_lines);
+
+    phase = "traffic with m_axis_tready held low";
+    u_egress.hold(1 << 30);
+    launch();
+    while (!m_axis_tvalid)
+      @(posedge core_clk);
+    repeat (8) @(posedge core_clk);
+    if (!m_axis_tvalid || m_axis_tready)
+      fail("no beat waiting at egress before the core reset");
+
+    phase = "core reset with a beat waiting";
+    for (int p = 0; p < 4; p++)
+      site_stop(p);
+    u_score.window(0, 0);
+    #(core_period * (0.1 + 0.0007 * $urandom_range(1000)));
+    core_rst_n = 1'b0;
+    egress_watch = 1'b1;
+    #(0.02 * core_period);
+    if (m_axis_tvalid)
+      fail("m_axis_tvalid still high after core_rst_n fell, before the next core_clk edge");
+    u_egress.hold(0);
+    u_egress.always_ready();
+
+    valid_edges = 0;
+    first_valid = 0;
+    taken = 0;
+    for (int edge_number = 1; edge_number <= CORE_RESET_CYCLES + CORE_LEAVE_EDGES; edge_number++) begin
+      @(posedge core_clk);
+      if (m_axis_tvalid) begin
+        if (valid_edges == 0)
+          first_valid = edge_number;
+        valid_edges++;
+      end
+      if (m_axis_tvalid && m_axis_tready)
+        taken++;
+      if (edge_number == CORE_RESET_CYCLES)
+        core_rst_n <= #(DRIVE) 1'b1;
+    end
+    egress_watch = 1'b0;
+    if (valid_edges > 0)
+      fail($sformatf("m_axis_tvalid high at %0d core_clk edges of the core reset, from edge %0d after core_rst_n fell",
+                     valid_edges, first_valid));
+    if (egress_rises > 0)
+      fail($sformatf("m_axis_tvalid rose %0d times during the core reset", egress_rises));
+    if (taken > 0)
+      fail($sformatf("%0d beats transferred during the core reset", taken));
+
+    // Four beats and tlast close the symbols that the reset cut, as in the
+    // reset_core run.
+    phase = "recovery from the core reset";
+    while (streams_running > 0)
+      @(posedge core_clk);
+    extra_length_errors = '{int'(!u_site0.open_symbol), int'(!u_site1.open_symbol),
+                            int'(!u_site2.open_symbol), int'(!u_site3.open_symbol)};
+    for (int p = 0; p < 4; p++) begin
+      site_restart(p);
+      fork
+        automatic int q = p;
+        site_short(q, 4);
+      join_none
+    end
+    wait_core_ready();
+    check_reset_values("after the core reset", 1);
+    configure();
+    plan(1'b0, 0, expect_lines);
+    phase = "the case again after the core reset";
+    repeat (200) @(posedge core_clk);
+    launch();
+    wait_output();
+    settle_and_check();
+  endtask
+
+  // hreset_n one to three hclk cycles into the wait states of a partition
+  // register read. The slave drives ahb_hreadyout high and ahb_hresp OKAY
+  // from the asynchronous assertion on, and a new access works once the hclk
+  // domain is out of reset, while the read finishes in the core domain and
+  // its response is dropped.
+  localparam int HOST_RESET_CYCLES = 4;
+  localparam int HOST_LEAVE_EDGES = 2;
+
+  task automatic run_reset_ahb_wait();
+    logic [31:0] value;
+    logic [31:0] data;
+    logic error;
+    int bad_edges;
+    int first_bad;
+    power_on();
+    for (int waits = 1; waits <= 3; waits++) begin
+      phase = $sformatf("hreset_n %0d hclk cycles into a read's wait states", waits);
+      value = 32'h0012_3400 + 32'(waits);
+      reg_write(site_reg(0, 1), value);
+
+      // address phase of the read, then whole wait states
+      u_ahb.acquire();
+      ahb_hsel <= #(DRIVE) 1'b1;
+      ahb_haddr <= #(DRIVE) site_reg(0, 1);
+      ahb_htrans <= #(DRIVE) 2'b10;
+      ahb_hwrite <= #(DRIVE) 1'b0;
+      ahb_hsize <= #(DRIVE) 3'd2;
+      do @(posedge hclk); while (!ahb_hready);
+      u_ahb.idle();
+      repeat (waits) @(posedge hclk);
+      #(host_period * (0.1 + 0.0007 * $urandom_range(1000)));
+      if (ahb_hreadyout || ahb_hresp)
+        fail("the read had left its wait states when hreset_n was due");
+
+      host_changes = 0;
+      hreset_n = 1'b0;
+      host_watch = 1'b1;
+      #(0.02 * host_period);
+      if (!ahb_hreadyout || ahb_hresp)
+        fail($sformatf("ahb_hreadyout %0d and ahb_hresp %0d after hreset_n fell, before the next hclk edge",
+                       ahb_hreadyout, ahb_hresp));
+
+      bad_edges = 0;
+      first_bad = 0;
+      for (int edge_number = 1; edge_number <= HOST_RESET_CYCLES + HOST_LEAVE_EDGES; edge_number++) begin
+        @(posedge hclk);
+        if (!ahb_hreadyout || ahb_hresp) begin
+          if (bad_edges == 0)
+            first_bad = edge_number;
+          bad_edges++;
+        end
+        if (edge_number == HOST_RESET_CYCLES)
+          hreset_n <= #(DRIVE) 1'b1;
+      end
+      host_watch = 1'b0;
+      if (bad_edges > 0)
+        fail($sformatf("ahb_hreadyout low or ahb_hresp ERROR at %0d hclk edges of hreset_n, from edge %0d after it fell",
+                       bad_edges, first_bad));
+      if (host_changes > 0)
+        fail($sformatf("ahb_hreadyout fell or ahb_hresp rose %0d times during hreset_n", host_changes));
+
+      phase = $sformatf("accesses after hreset_n cut a read %0d cycles in", waits);
+      u_ahb.transfer(site_reg(0, 1), 1'b0, 3'd2, 32'h0, data, error);
+      u_ahb.release_bus();
+      if (error || data !== value)
+        fail($sformatf("first read after hreset_n returned 0x%08h, error %0d, expected 0x%08h", data, error, value));
+      reg_write(site_reg(1, 1), ~value);
+      reg_check(site_reg(1, 1), ~value, 32'h00FF_FFFF, "write after hreset_n");
+    end
+  endtask
+
+  // Time-out while the previous symbol is read. Every site sends A, sites 0
+  // to 2 send B straight after it, and site 3 sends B half a symbol's read
+  // later. A's banks are every partition's head and ready until the grid
+  // reader releases them, so the time-out never counts, and B starts with
+  // all four banks once A's read is done.
+  localparam int READ_TIMEOUT = 40;
+
+  task automatic run_timeout_read();
+    logic [15:0] slot [2];
+    int prefix;
+    int read_cycles;
+    longint deadline;
+    longint spacing;
+    power_on();
+    load_case(case_name);
+    configure();
+    reg_write(ALIGN_TIMEOUT, 32'(READ_TIMEOUT));
+
+    // the first slot of the case
+    for (int p = 0; p < 4; p++) begin
+      range_first[p] = 0;
+      range_last[p] = site_after(p, 2);
+    end
+    for (int p = 0; p < 4; p++)
+      site_summary(p);
+    slot[0] = good_time[0][0];
+    slot[1] = good_time[0][1];
+    prefix = 0;
+    while (prefix < expect_lines && (u_score.expected[prefix][143:128] == slot[0] || u_score.expected[prefix][143:128] == slot[1]))
+      prefix++;
+    plan(1'b1, 0, prefix);
+    if (started != 2 || timeouts != 0)
+      fail($sformatf("the bench aligns %0d symbols with %0d time-outs, not 2 and none", started, timeouts));
+
+    phase = "A at every site, B after it at sites 0 to 2 and later at site 3";
+    read_cycles = 768 * 36 / lanes;
+    streams_running = 4;
+    for (int p = 0; p < 4; p++) begin
+      fork
+        automatic int q = p;
+        begin
+          if (q < 3) begin
+            site_stream(q, 0, range_last[q]);
+          end
+          else begin
+            site_stream(q, 0, site_after(q, 1));
+            repeat (read_cycles / 2) @(posedge core_clk);
+            site_stream(q, site_after(q, 1), range_last[q]);
+          end
+          streams_running--;
+        end
+      join_none
+    end
+
+    // A's read, then B's, with room for the records to drain
+    deadline = core_cycle + 3 * read_cycles;
+    while (!u_score.done() && core_cycle < deadline)
+      @(posedge core_clk);
+    if (!u_score.done())
+      fail($sformatf("%0d of the slot's %0d beats left egress in %0d core cycles", u_score.index, prefix, 3 * read_cycles));
+    else begin
+      spacing = u_score.start_cycle[1] - u_score.start_cycle[0];
+      if (spacing > longint'(read_cycles + u_score.gap_limit))
+        fail($sformatf("B's records began %0d core cycles after A's, more than a symbol's read of %0d and two PRBs",
+                       spacing, read_cycles));
+    end
+
+    phase = "counters after the slot";
+    while (streams_running > 0)
+      @(posedge core_clk);
+    repeat (200) @(posedge core_clk);
+    reg_check(SYMBOLS, 32'(started), 32'hFFFF_FFFF, "top SYMBOLS");
+    reg_check(TIMEOUTS, 32'(timeouts), 32'hFFFF_FFFF, "TIMEOUTS");
+    reg_check(STATUS, 32'h0, 32'h0000_0001, "TIMEOUT_SEEN");
+    for (int p = 0; p < 4; p++) begin
+      reg_check(DROPS + 12'(4 * p), 32'(drops[p]), 32'hFFFF_FFFF, $sformatf("DROPS_%0d", p));
+      reg_check(late_address(p), 32'h0, 32'hFFFF_FFFF, $sformatf("LATE_%0d", p));
+      reg_check(site_reg(p, SITE_SYMBOLS), 32'(good_symbols[p]), 32'hFFFF_FFFF, $sformatf("partition %0d SYMBOLS", p));
+      reg_check(site_reg(p, SITE_STATUS), 32'h0, 32'h0000_0003, $sformatf("partition %0d sym_ready after the slot", p));
+    end
+  endtask
+
   // settings of each run
   task automatic settings();
     string text;
@@ -2167,6 +2432,17 @@ module mce_tb;
         site_ppm = '{0.0, 0.0, 0.0, 0.0};
         watchdog_cycles = 52000000;
       end
+      "reset_egress": begin
+        case_name = "clean";
+        watchdog_cycles = 100000;
+      end
+      "reset_ahb_wait": begin
+        watchdog_cycles = 20000;
+      end
+      "timeout_read": begin
+        case_name = "workload";
+        watchdog_cycles = 80000;
+      end
       default: begin
         fail($sformatf("unknown test %s", test));
       end
@@ -2222,6 +2498,9 @@ module mce_tb;
       "timeout": run_timeout();
       "late": run_late();
       "late_saturation": run_late_saturation();
+      "reset_egress": run_reset_egress();
+      "reset_ahb_wait": run_reset_ahb_wait();
+      "timeout_read": run_timeout_read();
       default: ;
     endcase
     finish_run();
