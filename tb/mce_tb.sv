@@ -2340,6 +2340,7 @@ module mce_tb;
       fail($sformatf("%0d of the slot's %0d beats left egress in %0d core cycles", u_score.index, prefix, 3 * read_cycles));
     else begin
       spacing = u_score.start_cycle[1] - u_score.start_cycle[0];
+      $display("timeout_read: B's records began %0d core cycles after A's, a symbol's read is %0d", spacing, read_cycles);
       if (spacing > longint'(read_cycles + u_score.gap_limit))
         fail($sformatf("B's records began %0d core cycles after A's, more than a symbol's read of %0d and two PRBs",
                        spacing, read_cycles));
