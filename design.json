@@ -30,15 +30,13 @@
       "+test=ppm",
       "+test=stalls +seed=3",
       "+test=framing",
-      "+test=clean",
-      "+test=ahb",
+      "+test=clean +then=reset_egress",
+      "+test=ahb +then=reset_ahb_wait",
       "+test=reset_site +seed=5",
       "+test=reset_core",
       "+test=reset_mix +seed=7",
       "+test=timeout",
       "+test=late",
-      "+test=reset_egress",
-      "+test=reset_ahb_wait",
       "+test=timeout_read"
     ]
   },

@@ -140,7 +140,7 @@ idle=$(total "$work/final/results" 4)
 # must then report differences, and the bench, which follows the RTL, must
 # still pass.
 inverted='grid_rd_data[0]'
-selftest_run='+test=clean'
+selftest_run='+test=clean +then=reset_egress'
 build selftest --invert "$inverted"
 only=$selftest_run runs "$work/selftest" zeros
 sed 's/^/  selftest: /' "$work/selftest/results"

@@ -209,6 +209,7 @@ module mce_tb;
 
   // run settings
   string test = "workload";
+  string then_test = "";
   string case_name = "";
   string case_folder = "tests/cases";
   int seed = 1;
@@ -2124,11 +2125,15 @@ module mce_tb;
   // tready then rises, and no beat may transfer until the core domain is out
   // of reset. The case then runs again from a fresh start.
   task automatic run_reset_egress();
+    power_on();
+    reset_egress();
+  endtask
+
+  task automatic reset_egress();
     int valid_edges;
     int first_valid;
     int taken;
-    power_on();
-    load_case(case_name);
+    load_case("clean");
     configure();
     for (int p = 0; p < 4; p++) begin
       range_first[p] = 0;
@@ -2216,12 +2221,16 @@ module mce_tb;
   localparam int HOST_LEAVE_EDGES = 2;
 
   task automatic run_reset_ahb_wait();
+    power_on();
+    reset_ahb_wait();
+  endtask
+
+  task automatic reset_ahb_wait();
     logic [31:0] value;
     logic [31:0] data;
     logic error;
     int bad_edges;
     int first_bad;
-    power_on();
     for (int waits = 1; waits <= 3; waits++) begin
       phase = $sformatf("hreset_n %0d hclk cycles into a read's wait states", waits);
       value = 32'h0012_3400 + 32'(waits);
@@ -2450,6 +2459,16 @@ module mce_tb;
     endcase
     if ($value$plusargs("case=%s", text))
       case_name = text;
+    // A follow-on test runs after the first in the same simulation, without
+    // a power-on reset of its own.
+    if ($value$plusargs("then=%s", text))
+      then_test = text;
+    case (then_test)
+      "": ;
+      "reset_egress": watchdog_cycles += 100000;
+      "reset_ahb_wait": watchdog_cycles += 20000;
+      default: fail($sformatf("unknown follow-on test %s", then_test));
+    endcase
     $display("test %s, case %s, core clock %0.4f ns, sites at %0.0f %0.0f %0.0f %0.0f ppm", test, case_name, core_period,
              site_ppm[0], site_ppm[1], site_ppm[2], site_ppm[3]);
   endtask
@@ -2502,6 +2521,11 @@ module mce_tb;
       "reset_egress": run_reset_egress();
       "reset_ahb_wait": run_reset_ahb_wait();
       "timeout_read": run_timeout_read();
+      default: ;
+    endcase
+    case (then_test)
+      "reset_egress": reset_egress();
+      "reset_ahb_wait": reset_ahb_wait();
       default: ;
     endcase
     finish_run();
