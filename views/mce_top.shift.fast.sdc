@@ -40,7 +40,7 @@ set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram7_64x256]
 
 # ports
 # A shift cycle is 10 ns, so every port gets 3 ns outside the block.
-set_input_delay -clock scan_clk -max 3331.732 [get_ports {
+set_input_delay -clock scan_clk -max 3323.401 [get_ports {
   {ahb_haddr[0]} {ahb_haddr[1]} {ahb_haddr[2]} {ahb_haddr[3]} {ahb_haddr[4]} {ahb_haddr[5]}
   {ahb_haddr[6]} {ahb_haddr[7]} {ahb_haddr[8]} {ahb_haddr[9]} {ahb_haddr[10]} {ahb_haddr[11]}
   ahb_hready ahb_hsel {ahb_hsize[0]} {ahb_hsize[1]} {ahb_hsize[2]} {ahb_htrans[0]}
@@ -110,7 +110,7 @@ set_input_delay -clock scan_clk -max 3331.732 [get_ports {
   {scan_in[15]} {scan_in[16]} {scan_in[17]} {scan_in[18]} {scan_in[19]} {scan_in[20]}
   {scan_in[21]} {scan_in[22]} {scan_in[23]}
 }]
-set_input_delay -clock scan_clk -min 288.500 [get_ports {
+set_input_delay -clock scan_clk -min 281.978 [get_ports {
   {ahb_haddr[0]} {ahb_haddr[1]} {ahb_haddr[2]} {ahb_haddr[3]} {ahb_haddr[4]} {ahb_haddr[5]}
   {ahb_haddr[6]} {ahb_haddr[7]} {ahb_haddr[8]} {ahb_haddr[9]} {ahb_haddr[10]} {ahb_haddr[11]}
   ahb_hready ahb_hsel {ahb_hsize[0]} {ahb_hsize[1]} {ahb_hsize[2]} {ahb_htrans[0]}
@@ -180,7 +180,7 @@ set_input_delay -clock scan_clk -min 288.500 [get_ports {
   {scan_in[15]} {scan_in[16]} {scan_in[17]} {scan_in[18]} {scan_in[19]} {scan_in[20]}
   {scan_in[21]} {scan_in[22]} {scan_in[23]}
 }]
-set_output_delay -clock scan_clk -max 2668.268 [get_ports {
+set_output_delay -clock scan_clk -max 2676.599 [get_ports {
   {ahb_hrdata[0]} {ahb_hrdata[1]} {ahb_hrdata[2]} {ahb_hrdata[3]} {ahb_hrdata[4]} {ahb_hrdata[5]}
   {ahb_hrdata[6]} {ahb_hrdata[7]} {ahb_hrdata[8]} {ahb_hrdata[9]} {ahb_hrdata[10]} {ahb_hrdata[11]}
   {ahb_hrdata[12]} {ahb_hrdata[13]} {ahb_hrdata[14]} {ahb_hrdata[15]} {ahb_hrdata[16]} {ahb_hrdata[17]}
@@ -218,7 +218,7 @@ set_output_delay -clock scan_clk -max 2668.268 [get_ports {
   {scan_out[12]} {scan_out[13]} {scan_out[14]} {scan_out[15]} {scan_out[16]} {scan_out[17]}
   {scan_out[18]} {scan_out[19]} {scan_out[20]} {scan_out[21]} {scan_out[22]} {scan_out[23]}
 }]
-set_output_delay -clock scan_clk -min -288.500 [get_ports {
+set_output_delay -clock scan_clk -min -281.978 [get_ports {
   {ahb_hrdata[0]} {ahb_hrdata[1]} {ahb_hrdata[2]} {ahb_hrdata[3]} {ahb_hrdata[4]} {ahb_hrdata[5]}
   {ahb_hrdata[6]} {ahb_hrdata[7]} {ahb_hrdata[8]} {ahb_hrdata[9]} {ahb_hrdata[10]} {ahb_hrdata[11]}
   {ahb_hrdata[12]} {ahb_hrdata[13]} {ahb_hrdata[14]} {ahb_hrdata[15]} {ahb_hrdata[16]} {ahb_hrdata[17]}
