@@ -352,6 +352,24 @@ estimates. Hold is at FF.
      - 0
      - 0 (router)
      - 33,907 cells, 79.1% with the partitions
+   * - r33
+     - ``mce_site``
+     - clean checkout of release 1.2, empty build folder, views equal to release 1.0.1's byte for byte, whole sign-off passed
+     - +28.4 (estimate)
+     - 0
+     - +10.8
+     - 0
+     - 0 (router)
+     - 40,573 cells, 53.2% routed
+   * - r33
+     - ``mce_top``
+     - release 1.2's top from its RTL in the same ``make signoff``, ECO stage, views, whole sign-off passed but ``rtl`` (open as the command's fault), every own check passed, hand-off constraints within 0.05 ps
+     - +7.9 (estimate)
+     - 0
+     - +10.1
+     - 0
+     - 0 (router)
+     - 33,929 cells, 79.1% with the partitions
 
 ECO 1 runs on its own top, ``mce_top_eco1``, made from a copy of r27's
 released top:
@@ -387,7 +405,8 @@ released top:
      - 0 (deck, judged rules)
      - 34,507 cells, 4,789.2 um2 of cells
 
-Runs r29 and r31 have records of their own.
+Runs r29 and r31 have records of their own, and so has run r33, release
+1.2.
 
 Run r32, the miter proof of the top's surviving PRB averager mutant, has a
 record of its own: equal to the design under the specified reset length
