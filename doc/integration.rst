@@ -10,12 +10,12 @@ blocks every layer from M1 to M9, so no chip wire may cross it. Ports,
 registers and protocols are specified in the interface specification, and
 the arithmetic, floorplan and clock structure in the specification.
 
-The partition's figures below come from run r14, which built both levels
-from a clean checkout. Runs r20 and r21 rebuilt the partition, again from
-a clean checkout, to the same layout. The top's figures come from run
-r25, which rebuilt the top from its clock tree. Runs r26 and r27 rebuilt
-both to the same layout and views. Both levels are signed off (see
-Sign-off state).
+The figures below come from run r33, which built both levels of release
+1.2 from an empty build folder. The partition's layout and views are those
+of release 1.0.1, to which r33's came out equal byte for byte, and the top
+is new in release 1.2. The partition passes its whole sign-off. The top
+passes every check but the comparison of its netlist with its RTL, which
+is open as a fault of the sign-off command (see Sign-off state).
 
 Views
 -----
@@ -88,11 +88,10 @@ gives a pin's timing groups in the order in which it meets the clocks, and
 that order differed between two machines for the top's ``scan_en``, so the
 flow sorts each pin's timing groups by related pin and timing type.
 
-The partition's views were last built in run r21, on the layout of run
-r14, and the top's in run r25. Run r27 wrote both levels' views again, with
-the sorted timing groups and the hand-off constraints, and wrote them a
-second time in another work folder at another thread count, with equal
-results.
+Run r33 wrote both levels' views. The partition's came out equal byte for
+byte to those of release 1.0.1 (runs r27 and r30), and the top's to those
+of two earlier builds of the same commit, whose files were lost when the
+machine was replaced (run r33 record).
 
 Hand-off constraints
 ~~~~~~~~~~~~~~~~~~~~
@@ -117,7 +116,7 @@ since the capturing register sits there. The files set the analysis type
 to on-chip variation, and a reader must also time removal and recovery
 checks, as sign-off does (in OpenSTA, ``sta::set_recovery_removal_checks_enabled 1``).
 
-The arrivals counted in (late / early, ps, run r27):
+The arrivals counted in (late / early, ps, run r33):
 
 .. list-table::
    :header-rows: 1
@@ -129,14 +128,14 @@ The arrivals counted in (late / early, ps, run r27):
      - FF
    * - ``mce_top``, ``func``
      - ``core_clk`` (egress, test port)
-     - 455.0 / 393.1
-     - 346.1 / 300.4
-     - 288.2 / 249.6
+     - 445.2 / 383.8
+     - 335.8 / 291.1
+     - 275.9 / 241.0
    * - ``mce_top``, ``func``
      - ``hclk`` (configuration port, chain 23)
-     - 431.9 / 371.0
-     - 296.6 / 256.3
-     - 218.9 / 190.3
+     - 440.1 / 378.5
+     - 301.7 / 260.8
+     - 222.4 / 193.2
    * - ``mce_top``, ``func``
      - ``site_clkP`` (ingress, chains 4P+3)
      - 0 / 0
@@ -144,9 +143,9 @@ The arrivals counted in (late / early, ps, run r27):
      - 0 / 0
    * - ``mce_top``, ``shift``
      - ``scan_clk``
-     - 540.1 / 467.4
-     - 405.1 / 351.7
-     - 331.7 / 288.5
+     - 537.8 / 463.1
+     - 398.8 / 346.8
+     - 323.4 / 282.0
    * - ``mce_site``, ``func``
      - ``core_clk``
      - 272.6 / 233.6
@@ -170,7 +169,9 @@ the ``site_clkP`` port, as under Port budgets.
 nothing else, and compares the worst slack of every kind of check
 (setup, hold, recovery and removal at registers, and setup and hold at
 output ports) in both modes at SS, TT and FF with the level's sign-off
-report. In run r27 all 66 figures agreed within 0.05 ps (record r27).
+report. In run r33 all 72 figures lay within 0.05 ps of the sign-off
+reports, and the self-test, with the top's egress output budget at SS
+moved by 20 ps, was rejected.
 
 The ``*.flow.sdc`` files in ``constraints/`` are the flow's own, with the
 test inputs left free, and are not meant for sign-off.
@@ -185,7 +186,7 @@ egress stream in the centre channel, site 2 and site 3. Within a site group
 The north edge holds the configuration port, the core clock and reset, and
 the test port, in a run of 27 um at its centre. Every pin is on M5 except
 half of the egress pins, which alternate between M5 and M7. The positions
-are those of the committed abstract, to which run r25's abstract is equal,
+are those of the committed abstract, to which run r33's abstract is equal,
 in um from the block's south-west corner.
 
 .. list-table::
@@ -242,7 +243,7 @@ Clocks
 ------
 
 Every clock is propagated. The table gives each clock's arrival at its
-registers' clock pins, counted from its port, in run r25. The ``core_clk``
+registers' clock pins, counted from its port, in run r33. The ``core_clk``
 figures come from flat timing of the routed top with its four partitions,
 whose mean is taken midway between early and late arrival over every clock
 pin. The other clocks' figures come from the top's clock report, which sees
@@ -259,36 +260,36 @@ arrivals.
      - FF (ps)
    * - ``core_clk``
      - north
-     - 5,599 pins in the top and 3,665 in each partition
-     - mean 423.9, latest 478.3
-     - mean 271.7, latest 314.6
+     - 5,657 pins in the top and 3,665 in each partition
+     - mean 415.1, latest 466.5
+     - mean 263.7, latest 302.3
    * - ``hclk``
      - north
      - 85 pins in the top
-     - 430.6 to 432.7
-     - 217.6 to 219.8
+     - 439.1 to 441.7
+     - 221.3 to 223.9
    * - ``site_clkP``
      - south, in site group P
      - 327 pins in partition P
      - 189.0 to 216.8
-     - 100.8 to 120.0
+     - 100.8 to 119.9
 
 The insertion delay of ``core_clk`` may be at most 600 ps from the port, so
 that the slice's registers match the neighbouring slices and the equalizer.
 Every slice is the same block, so slices stay matched as long as the chip
 feeds their ``core_clk`` ports with equal delay. The equalizer's registers
 must be balanced to this slice's mean, because the egress budget counts from
-it. Within the slice the partitions' registers see ``core_clk`` 380.6 to
-478.3 ps after the port at SS (early to late), and the top's own 345.7 to
-476.4 ps, so the late arrivals spread by 83.5 ps against the 100 ps
+it. Within the slice the partitions' registers see ``core_clk`` 375.9 to
+465.8 ps after the port at SS (early to late), and the top's own 334.4 to
+466.5 ps, so the late arrivals spread by 82.4 ps against the 100 ps
 allowed.
 
 The site clocks are independent lane clocks of 390.625 MHz +/-100 ppm. They
 need no relation to each other or to ``core_clk``, and each crosses into
 ``core_clk`` only in its partition's elastic buffer. ``hclk`` is the fabric
 clock, 400 MHz, and crosses only in the configuration bridge. In ``shift``
-``scan_clk`` reaches the top's registers at a mean of 503.7 ps at SS
-and 310.1 ps at FF (sign-off figures, run r25).
+``scan_clk`` reaches the top's registers at a mean of 500.4 ps at SS
+and 302.7 ps at FF (sign-off figures, run r33).
 
 Port budgets
 ------------
@@ -307,7 +308,7 @@ a minimum delay of 0 ps, so hold is checked with nothing outside.
    * - ports
      - clock
      - input / output budget (ps)
-     - counts from, at SS / FF (sign-off, run r25)
+     - counts from, at SS / FF (sign-off, run r33)
    * - ``sP_axis_*`` (ingress)
      - ``site_clkP``
      - 1150 / 1150
@@ -315,11 +316,11 @@ a minimum delay of 0 ps, so hold is checked with nothing outside.
    * - ``m_axis_*`` (egress)
      - ``core_clk``
      - 355 / 355
-     - the top's mean, 424.1 / 268.9 ps after the port
+     - the top's mean, 414.5 / 258.4 ps after the port
    * - ``ahb_*``
      - ``hclk``
      - 1375 / 1375
-     - the top's mean, 401.4 / 204.6 ps after the port
+     - the top's mean, 409.3 / 207.8 ps after the port
    * - ``scan_in``, ``scan_out`` in ``func``
      - the chain's clock
      - 200 / 200
@@ -327,7 +328,7 @@ a minimum delay of 0 ps, so hold is checked with nothing outside.
    * - every port in ``shift``
      - ``scan_clk``
      - 3000 / 3000
-     - the top's mean, 503.7 / 310.1 ps after the port
+     - the top's mean, 500.4 / 302.7 ps after the port
 
 The top has no register on a site clock, because each site clock has only a
 port buffer in the top before its partition. The top's sign-off sees the
@@ -432,13 +433,13 @@ The power is the sign-off figure from the testbench's sustained workload
      - 39.4
      - macros 28.3, clock 5.0, registers 5.1, logic 0.9
      - 0.40% (``VSS``) against 0.5%
-     - r14
+     - r14, r33
    * - ``mce_top``, whole slice
-     - 220.3
+     - 220.2
      - four partitions and covariance SRAMs 200.5, the top's clock 5.9,
-       registers 9.1, logic 4.7
+       registers 9.2, logic 4.6
      - 2.04% (14.3 mV, ``VDD``) against 2.5%
-     - r25
+     - r33
 
 The drop budget is 3% of the supply, shared as 0.5% inside each partition
 and 2.5% in the top.
@@ -451,11 +452,13 @@ high shifts every chain by one flop on each rising ``scan_clk`` edge, at up
 to 100 MHz. The functional clocks can be stopped, and the scan shift
 simulation of the final netlists holds them low and leaves the resets
 unconnected. The slice has 24 chains (``scan_in[c]`` to ``scan_out[c]``)
-and 21,424 scan flops, and each chain stays in one clock domain. The
+and 21,480 scan flops, and each chain stays in one clock domain. The
 lengths come from the chain reports of the flow's tree stage, where the
-chains are ordered by clock leaf (``build/mce_site/scan_chains.rpt`` of
-the partition's run r21 build and ``build/mce_top/scan_chains.rpt`` of run
-r25).
+chains are ordered by clock leaf (``build/mce_site/scan_chains.rpt`` and
+``build/mce_top/scan_chains.rpt`` of run r33). ASAP7 has no scan flop with
+an asynchronous reset, so the two flops that drive ``ahb_hreadyout`` and
+``ahb_hresp``, which take ``hreset_n`` at its assertion, stay off the
+chains, and scan does not test them.
 
 .. list-table::
    :header-rows: 1
@@ -480,20 +483,20 @@ r25).
      - ``site_clkP``
      - 295
      - inverted
-   * - 16, 17, 19, 21
+   * - 16, 19
      - top
      - ``core_clk``
-     - 798
+     - 806
      - as shifted in
-   * - 18, 20, 22
+   * - 17, 18, 20, 21, 22
      - top
      - ``core_clk``
-     - 799
+     - 807
      - inverted
    * - 23
      - top
      - ``hclk``
-     - 79
+     - 77
      - inverted
 
 ASAP7 scan flops have only an inverting output, so a chain of L flops
@@ -503,8 +506,8 @@ longest chains set the shift time: 1,215 ``scan_clk`` cycles, 12.15 us at
 one flop of that length, so the shift time is not set by a few long
 chains, and the top's chains are shorter because each partition's port
 count fixes its chains. ``make scan-sim-final`` shifted 1,471 cycles
-through all 24 chains of run r25's final netlists and found every chain at
-its length and polarity.
+through all 24 chains (21,480 flops) of run r33's final netlists and found
+every chain at its length and polarity.
 
 Estimates
 ---------
@@ -521,42 +524,33 @@ scan lengths rest on standard cells alone.
 Sign-off state
 --------------
 
-Both levels pass their whole sign-off, and ``signoff/pending`` holds no
-open item. Run r26 built both levels from a clean checkout in one ``make
-signoff`` and ended with ``SIGNOFF PASS mce_site: 29 passed`` and
-``SIGNOFF PASS mce_top: 30 passed``, both with ``--record``. Its layouts,
-netlists and views are equal to those of runs r21 (partition) and r25
-(top), from which the figures in these notes come. Run r27 wrote release
-1.0.1's views and hand-off constraints on r26's layout and passed the whole
-sign-off again at both levels, with the same figures. Run r30 built release 1.0.1 again from a clean checkout with an empty
-build folder, to the same layouts, netlists and views byte for byte, and
-passed at both levels with every own check. The release sign-off (``signoff run --release``), which lets
-no item stay open, passed on run r27's build at both levels, with
-``SIGNOFF PASS mce_site: 30 passed`` and ``SIGNOFF PASS mce_top: 31
-passed``, as it had on run r25's.
-
-Release 1.1 adds ECO 1 to the top. Its views are in ``views/eco1`` under
-the released names (the cell is still ``mce_top``), and ``make views``
-hands over its GDS, netlist and SPEF in ``build/views/eco1``. The LEF is
-the released top's but for its first line, since no pin, blockage or
-outline moved, so the chip's floorplan and routing stay as they are. The
-Liberty views and the hand-off constraints carry the ECO'd top's timing,
-and the hand-off check (``make eco1-handoff-check``) gave all 30 of its
-sign-off slacks within 0.05 ps in run r31. Run r31's two whole sign-off runs of the ECO'd
-top passed every check between them, but the second failed the comparison
-with the RTL that the first and two later runs passed on the same files,
-which ``signoff/pending`` lists as a fault of the command. Every own check
-passed. One ``make signoff`` of release 1.1 from a clean checkout has
-not run.
+Run r33 built both levels of release 1.2 from a clean checkout (commit
+c69ab18) with an empty build folder, in one ``make signoff`` with
+``--record``. The partition ended with ``SIGNOFF PASS mce_site: 29
+passed``, as in runs r26, r27 and r30. The top ended with ``SIGNOFF FAIL
+mce_top (not signed off): 29 passed; failed: rtl``, and three more runs of
+the comparison with its RTL on the same files failed the same way. The
+check left 172 registers of the RTL without a partner, some of them under
+the same names in the final netlist, and proved all 192 outputs equal. It
+passed on the top in runs r17 to r25. ``signoff/pending`` lists it as a
+fault of the command, and the lockstep run stands in: the RTL and both
+final netlists ran 24 bench runs side by side, compared on every clock
+edge at the top's outputs and at the pins of each partition and each
+covariance SRAM, with no difference. Every other own check passed. The
+release sign-off (``signoff run --release``) has not run on release 1.2.
 
 An integrator should still note the following:
 
 * Every figure that rests on the SRAM and register file views is an
   estimate, as described under Estimates.
-* One control mutant survives at the top, in both releases: the valid and
+* One control mutant survives at the top: the valid and
   end mark stages of one partition's PRB averager lose their reset. It is
   proved equal to the design under the specified reset length (run r32
   record).
+* A second mutant survives at the top, bit 11 of ``LATE_2``'s register
+  stuck at 0, since no run of the sign-off set counts 2,048 time-outs at
+  one partition. The long bench run ``late_saturation`` fails on it (run
+  r33 record).
 * Three control mutants survive at the partition. Two of them, in the
   elastic buffer, are proved equal to the design (run r28 record). The
   third needs 2^21 symbols to show (run r17 record, section Control

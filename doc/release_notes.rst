@@ -1,6 +1,53 @@
 Makassar-CE release notes
 =========================
 
+1.2
+---
+
+Release 1.2 mends three faults of the top's RTL and builds the top anew
+from RTL that holds release 1.1's ``LATE_P`` counters. The partitions, the
+ports, the pin list, the register map and the top's abstract are as in
+release 1.1.
+
+* ``m_axis_tvalid`` is low from the assertion of ``core_rst_n``, as
+  AXI4-Stream and the interface specification (section Resets) require. In
+  1.0.1 and 1.1 it stayed high for three ``core_clk`` edges into the
+  reset, so an equalizer with ``m_axis_tready`` high could take up to
+  three beats of a record that never completes.
+* ``ahb_hreadyout`` is high and ``ahb_hresp`` OKAY from the assertion of
+  ``hreset_n``. In 1.0.1 and 1.1 a reset in a read's wait states left
+  ``ahb_hreadyout`` low until the next ``hclk`` edge.
+* The alignment time-out holds its count at zero while the grid reader
+  owns a bank, as the specification (section Alignment) counts it. In
+  1.0.1 and 1.1 it counted while the previous symbol was read, so a
+  symbol whose copies arrived further apart than the time-out but before
+  that read ended was dropped. A system whose ``ALIGN_TIMEOUT`` lies above
+  its largest arrival skew saw no difference.
+* The ``LATE_P`` counters are in the RTL (``rtl/top/late_counts.sv``), so
+  the top is built from its sources. ECO 1's patches and scripts stay in
+  ``eco/eco1`` and run at commit 423150d (release 1.1); ``make`` no longer
+  runs them, and ``views/eco1`` is gone, since the top's views in
+  ``views/`` now hold the counters.
+* The bench has runs ``reset_egress``, ``reset_ahb_wait`` and
+  ``timeout_read``, each of which fails on release 1.1's RTL, and
+  ``+then=NAME`` to run a second test in the same simulation. ``make
+  signoff`` also runs ``+test=late_saturation`` (``make bench-long``).
+
+* Run r33 built release 1.2 in one ``make signoff`` from a clean checkout.
+  The partition's views are release 1.0.1's byte for byte, and it passes
+  its whole sign-off. The top passes every check but the comparison of its
+  netlist with its RTL, which ``signoff/pending`` lists as a fault of the
+  command, with the lockstep run (24 of 24 runs with no difference) in its
+  place. Setup at SS is +7.9 ps (release 1.1: +12.0 ps) and hold at FF
+  +10.1 ps (+14.0 ps), estimates through the SRAM views. Power is 220.2 mW
+  (estimate), 29,111 cells at synthesis and 33,929 placed.
+* The time-out now counts from the release of the banks being read, so
+  the bench's ``late`` run takes 578,222 core cycles where it took 565,622.
+* The two flops that drive ``ahb_hreadyout`` and ``ahb_hresp`` reset
+  asynchronously and stay off the scan chains, since ASAP7 has no scan flop
+  with an asynchronous reset; the top's chains hold 5,724 flops, 21,480
+  with the partitions'.
+
 1.1
 ---
 

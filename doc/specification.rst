@@ -593,40 +593,18 @@ SRAM. The top's analysis also loads each partition with its total power
 (cells, clock and macros) from the sustained workload, drawn at its M6
 pins, because the partitions hold most of the slice's power.
 
-Engineering change 1
---------------------
+Late-site counters
+------------------
 
-Release 1.1 adds the four ``LATE_P`` counters of the interface
-specification (section Top registers) to the released top as an ECO, so
-that software can tell which cell site was late when ``ALIGN_TIMEOUT``
-fired. The frozen RTL and scripts build release 1.0.1 as before. The RTL
-change is a patch in ``eco/eco1`` that puts the counters in a module of
-their own, ``late_counts``, inside ``reg_master``. It reads only released
-flops (the register master's statistics pulses and the bridge's access
-registers) and its read data joins the read path ahead of the bridge's load
-enable. The ECO stage takes the module's cells from a synthesis of the
-patched RTL and adds them to the released top's final database, with a
-sign-off configuration of its own.
-
-We estimated the change before the first ECO run:
-
-.. list-table::
-   :header-rows: 1
-
-   * - figure
-     - estimate
-     - goal in the ECO's sign-off
-   * - cells added
-     - about 610: the module's 545 cells, each of its 64 flops made a scan
-       flop of its drive in place, 18 inverters at the taps (the released
-       flops have only an inverted output), 32 gates on the read path, one
-       scan enable buffer and about 10 repair cells
-     - at most 1,220
-   * - cells removed and moved
-     - 0, apart from the fill and decap cells that the new cells displace
-     - 0
-   * - nets rerouted
-     - about 650: some 600 new nets and about 45 released nets whose pins
-       change (the 18 tapped outputs, the 16 rewired read path pins, about 8
-       ``core_clk`` leaf nets, the scan enable net and the chain hop)
-     - at most 1,300
+The four ``LATE_P`` counters of the interface specification (section Top
+registers) let software tell which cell site was late when
+``ALIGN_TIMEOUT`` fired. They are a module of their own, ``late_counts``,
+inside ``reg_master``. It reads only registers: the register master's
+statistics pulses, which ``TIMEOUTS`` counts too, and the bridge's access
+registers, whose writes to 0x030 to 0x03C clear a counter. Its read data
+is ORed into the register master's read data ahead of the bridge's load
+enable. The counters are one packed 64-bit vector, so synthesis keeps them
+as plain flops under their own names. Release 1.1 added the module to
+release 1.0.1's top as an ECO (``eco/eco1``, which also holds the ECO's
+estimates and goals); from release 1.2 the top is built from RTL that
+holds it.

@@ -46,3 +46,12 @@ The make recipe copies ``rtl/`` into its build folder and applies the
 patch there with ``patch -p1 -d COPY < eco/eco1/rtl.patch``. Here COPY is
 the folder that holds the copy of ``rtl/``, because the patch names its
 files from the project root. The released ``rtl/`` stays as it is.
+
+Goals
+-----
+
+``ESTIMATES.rst`` holds the estimate made before the first ECO run: about
+610 cells added, none removed or moved, and about 650 nets rerouted. The
+ECO's sign-off configuration sets its goals at twice that: at most 1,220
+cells added, none removed or moved, and at most 1,300 nets rerouted. Run
+r31 measured 600 cells added, none removed or moved, and 679 nets rerouted.
