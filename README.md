@@ -138,8 +138,8 @@ model's self-check, `signoff run --only lock,design,bench,mutants` and
 `--only coverage` at both levels, `mce_site` through global placement with
 the placement gate and the floorplan check, `signoff run --early` at both
 levels, the four-state simulation, and the self-tests of the project's own
-checks. Its last dry run on a clean clone (commit 1c236c2) passed 29 of 29
-in 31 minutes on 15 cores.
+checks. Its last dry run on a clean clone (commit 669eca2), with an empty
+`HOME`, passed 29 of 29 in 32 minutes on 15 cores.
 
 | target | what it does |
 |---|---|
